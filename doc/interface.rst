@@ -336,8 +336,12 @@ switch see the old roots and old actions, and lookups after it the new ones, so 
 a committed batch whole. At done, ``busy`` falls, ``done`` rises, the journal count and every
 changed flag are cleared, and staged roots keep their values.
 
-From COMMIT until done, journal writes, root writes, COMMIT and the W1C of ``reset_seen`` are
-refused with SLVERR. Reads, counter reads and the other W1C bits are served.
+From COMMIT until done, ``JWRITE``, root writes, COMMIT and a ``STATUS`` write with bit 2 set are
+refused with SLVERR (such a ``STATUS`` write clears no bit). Reads, counter reads, ``JDATA``
+writes and the other W1C bits are served. A ``JWRITE`` to a full journal (256 entries) is refused
+with SLVERR. A W1C of ``reset_seen`` empties the journal and discards the staged roots (pointer,
+valid, mask and changed flag to zero) also when the bit is already clear, which abandons a
+batch.
 
 Counters
 --------
@@ -345,7 +349,7 @@ Counters
 1,024 counters of 64 bits count verdicts by pipe, peer and state. The counter of a verdict
 is incremented once per verdict. A read of the low word returns the low word and captures the
 high word, and a read of the high word returns the last captured value. A counter read includes
-every verdict driven at least 8 cycles before its AR handshake, and no verdict driven after its
+every verdict driven at least 8 ``clk`` cycles before its AR handshake, and no verdict driven after its
 R handshake. The counters wrap at 2^64.
 
 Resets and initialization
@@ -366,7 +370,7 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arr
 falls. Lookups, counters and a committed batch go on. A pending request is dropped, an
 uncommitted batch (journal count, staged roots and changed flags) is discarded, and
 ``reset_seen`` is set. After ``s_axi_aresetn`` rises, the slave accepts transfers from the
-fourth edge of ``s_axi_aclk`` on.
+sixth edge of ``s_axi_aclk`` on, because the release passes all four synchronizer stages.
 
 Both resets are released through synchronizers, and their assertion also reaches the logic
 through ordinary flops, so every register sees its reset at an edge of its own clock.

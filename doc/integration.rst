@@ -1,0 +1,232 @@
+Erica-SAV integration notes
+===========================
+
+Erica-SAV (``sav_top``) is a hard block of 410 x 1,030 um on ASAP7. It routes signals on M1 to M7
+and carries its power mesh on M8 and M9, so the chip routes nothing across its outline. Headers
+enter on the west edge and verdicts leave on the east edge, both in lane order from north to south.
+AXI4-Lite, clocks and resets are on the north edge, and scan and ``test_mode`` on the south edge.
+Ports, registers and cycle timing are defined in the *Erica-SAV interface*, and the floorplan,
+budgets and reset sequences in the *Erica-SAV specification*.
+
+Supplies
+--------
+
+VDD and VSS are fed from bumps over the block onto its M9 straps. The block's drop analysis assumes
+each rail's bumps on a 50 um grid, VDD and VSS offset by half a pitch (*Erica-SAV specification*,
+section Supply bumps). A chip bump map with a coarser grid over the block must be checked against
+the top's share of the drop limit, which is 2.5% of the supply.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source and relation
+   * - ``clk``
+     - 1.41 GHz (709 ps)
+     - core clock
+   * - ``s_axi_aclk``
+     - 705 MHz (1,418 ps)
+     - ``clk`` divided by two in the chip's clock generator, with rising edges aligned with
+       rising edges of ``clk`` at the block's pins
+   * - both, mode ``shift``
+     - 100 MHz (10 ns)
+     - scan shift
+
+The block times every crossing between the two clocks as a single-cycle path of one core period,
+so the clocks must come from one source. Any offset between their rising edges at the pins beyond
+the setup uncertainty (20 ps on ``clk``, 40 ps on ``s_axi_aclk``) and the hold uncertainty (10 ps)
+is not covered. Both clocks must run while either reset is asserted, because every register but
+the reset synchronizers resets synchronously.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are active low and may
+be asserted at any time, in either order, without a clock edge. Each is synchronized into both
+domains, and release is synchronous. A pulse that meets the clear pin's minimum width resets the
+whole domain, because the synchronizer keeps the reset asserted for at least four edges after
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what stops
+     - what goes on
+   * - ``rst_n``
+     - lookups, verdicts, counters, the apply engine and AXI transfers, until initialization ends
+       at ``E0 + 272`` (``E0`` is the first ``clk`` edge that samples ``rst_n`` high)
+     - nothing in the core. SRAM contents are kept, but the roots come out invalid.
+   * - ``s_axi_aresetn``
+     - the AXI slave. A pending request and an uncommitted batch are dropped.
+     - lookups, verdicts, counters and a batch already committed
+
+At power-up both resets are asserted with the clocks running and can be released in either order.
+Software then reads ``STATUS``, where ``reset_seen`` is set, and writes 1 to it, which also empties
+the journal and clears the staged roots. After a core reset every verdict is not-found with
+action 0 until software has committed the tables again.
+
+Parser interface
+----------------
+
+The top drives ``hdr_slot`` from a register. ``hdr_slot[0]`` is the phase of the current cycle and
+alternates every cycle. ``hdr_slot[1]`` is high when headers are accepted. The parser presents a
+header for lane ``l`` of every pipe only in a cycle with ``hdr_slot[0] = l`` and ``hdr_slot[1] =
+1``, and the block samples it at the edge that ends the cycle. There is no backpressure.
+
+Because the phase alternates, the parser can decide in one cycle, from ``hdr_slot`` of that cycle,
+which lane's header it registers for the next cycle, whose phase is the other one. The block gives
+``hdr_slot`` an output delay of 320 ps and takes headers with an input delay of 280 ps, both
+counted from the clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - outcome when broken
+   * - a header only in its lane's phase
+     - the header is dropped, gets no verdict and sets ``STATUS.phase_error``
+   * - a header only while ``hdr_slot[1]`` is high
+     - the header is ignored without an error
+   * - at least one slot in eight idle on every lane
+     - table updates, overlay drains and counter reads are delayed without bound
+
+With ``LANES = 1`` only cycles with ``hdr_slot[0] = 0`` carry headers. After a core reset the first
+header can be sampled at ``E0 + 273``.
+
+Traffic manager interface
+-------------------------
+
+A header sampled at edge 0 gets its verdict on ``vrd_valid`` and ``vrd_data`` of the same lane from
+edge 33 for one cycle, and the traffic manager samples it at edge 34. The latency is 34 cycles for
+every lane, table content and traffic pattern. The verdict carries the header's tag, so verdicts of
+one lane arrive in header order. ``vrd_data`` is undefined while ``vrd_valid`` is low. The block
+drives the verdicts with an output delay of 320 ps.
+
+After ``rst_n`` falls, verdicts of lookups already in the lanes can still appear, and
+``vrd_valid`` is sampled low from the 8th edge. Lookups cut off by the reset get no verdict, so
+the traffic manager must release their buffer space on a core reset. An AXI reset does not affect
+the verdicts.
+
+AXI4-Lite at reset
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - slave behaviour
+   * - ``rst_n`` low, or initialization not ended
+     - no transfer is accepted, and a transfer in flight ends with SLVERR
+   * - ``s_axi_aresetn`` low
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` are sampled low from the 4th edge of ``s_axi_aclk``
+   * - ``s_axi_aresetn`` released
+     - the first handshake is sampled at the 6th edge of ``s_axi_aclk`` at the earliest
+   * - both released, initialization ended
+     - one transfer at a time, a write before a read presented together
+
+A master that holds its valids until the slave is ready needs no wait of its own after either reset.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - mode ``func``
+     - mode ``shift``
+   * - ``scan_en``
+     - 1
+     - low
+     - high
+   * - ``test_mode``
+     - 1
+     - low
+     - high, every clock gate held open
+   * - ``scan_in``, ``scan_out``
+     - 34
+     - not used, ``scan_out`` is not timed
+     - bit ``8p + c`` is chain ``c`` of pipe ``p``, bit 32 the top's ``clk`` chain and bit 33 its
+       ``s_axi_aclk`` chain
+
+In mode ``shift`` both clocks run at 10 ns, and the tester drives ``scan_in`` and strobes
+``scan_out`` at 4 ns, 40% of the cycle. The chains of each pipe lie inside its partition, and the
+two top chains never mix clocks. Chain lengths are those of the stitched netlist.
+
+Views
+-----
+
+The Makefile builds the hand-off views of both levels. The build output of each view is entered in
+the table from the hand-off build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - levels
+     - corners or modes
+     - build output
+   * - GDS
+     - ``sav_top``, ``sav_pipe``
+     -
+     -
+   * - LEF abstract
+     - ``sav_top``, ``sav_pipe``
+     -
+     -
+   * - Liberty
+     - ``sav_top``, ``sav_pipe``
+     - SS, TT, FF
+     -
+   * - netlist
+     - ``sav_top``, ``sav_pipe``
+     -
+     -
+   * - SPEF
+     - ``sav_top``, ``sav_pipe``
+     -
+     -
+   * - SDC
+     - ``sav_top``, ``sav_pipe``
+     - ``func``, ``shift``
+     -
+
+Margins
+-------
+
+Each figure is entered with the name of the run it comes from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup slack at SS
+     - hold slack at FF
+     - static IR drop
+     - utilization
+     - run
+   * - ``sav_pipe``
+     -
+     -
+     -
+     -
+     -
+   * - ``sav_top``
+     -
+     -
+     -
+     -
+     -
+   * - flat
+     -
+     -
+     -
+     -
+     -
