@@ -1,0 +1,1015 @@
+module sav_tb;
+
+  import sav_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANE_COUNT = PIPES * LANES;
+  localparam int LATENCY = 34;
+  localparam int LATE_GRACE = 8;
+  localparam int RING = 64;
+  localparam int MAX_OPS = 4096;
+  localparam int MAX_HEADERS = 1024;
+  localparam int MAX_ACTIONS = 4096;
+  localparam int VERSIONS = 8;
+  localparam int LOG_SIZE = 8192;
+  localparam int AXI_TIMEOUT = 6000;
+  localparam int DONE_TIMEOUT = 200000;
+  localparam int WATCHDOG = 400000;
+  localparam int MAX_MESSAGES = 40;
+
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] CONTROL = 16'h0008;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // script operations
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_COMMIT = 8'h03;
+  localparam logic [7:0] OP_WAIT_DONE = 8'h04;
+  localparam logic [7:0] OP_COUNTER = 8'h05;
+  localparam logic [7:0] OP_IDLE = 8'h06;
+  localparam logic [7:0] OP_TRAFFIC = 8'h07;
+  localparam logic [7:0] OP_DRAIN = 8'h09;
+  localparam logic [7:0] OP_CORE_RESET = 8'h0A;
+  localparam logic [7:0] OP_AXI_RESET = 8'h0B;
+  localparam logic [7:0] OP_READ_ASYNC = 8'h0C;
+  localparam logic [7:0] OP_WRITE_ASYNC = 8'h0D;
+  localparam logic [7:0] OP_WAIT_ASYNC = 8'h0E;
+  localparam logic [7:0] OP_PHASE = 8'h0F;
+  localparam logic [7:0] OP_WAIT_INFLIGHT = 8'h10;
+  localparam logic [7:0] OP_MEASURE_START = 8'h11;
+  localparam logic [7:0] OP_MEASURE_STOP = 8'h12;
+
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_FULL = 1;
+  localparam int TRAFFIC_SEVEN = 2;
+  localparam int TRAFFIC_BURST = 3;
+  localparam int TRAFFIC_RANDOM = 4;
+
+  // design ports
+  logic clk = 1'b0;
+  logic s_axi_aclk = 1'b0;
+  logic rst_n;
+  logic s_axi_aresetn;
+  logic [LANE_COUNT-1:0] hdr_valid;
+  logic [72*LANE_COUNT-1:0] hdr_key;
+  logic [1:0] hdr_slot;
+  logic [LANE_COUNT-1:0] vrd_valid;
+  logic [51*LANE_COUNT-1:0] vrd_data;
+  logic [15:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [33:0] scan_in;
+  logic [33:0] scan_out;
+  logic scan_en;
+  logic test_mode;
+
+  sav_top dut (
+    .clk(clk),
+    .s_axi_aclk(s_axi_aclk),
+    .rst_n(rst_n),
+    .s_axi_aresetn(s_axi_aresetn),
+    .hdr_valid(hdr_valid),
+    .hdr_key(hdr_key),
+    .hdr_slot(hdr_slot),
+    .vrd_valid(vrd_valid),
+    .vrd_data(vrd_data),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // case files
+  logic [127:0] script [0:MAX_OPS-1];
+  logic [135:0] headers [0:MAX_HEADERS-1];
+  logic [51:0] action_list [0:MAX_ACTIONS-1];
+  logic [31:0] action_table [0:VERSIONS-1][0:PIPES-1][0:255];
+
+  string test_name;
+  string case_base;
+  int seed;
+  real period_ns;
+  real high_ns;
+  real low_ns;
+  real quarter_ns;
+
+  int cycle = 0;
+  int errors = 0;
+  int messages = 0;
+
+  // reset bookkeeping
+  int core_fall_edge;
+  int core_e0;
+  bit core_window;
+  bit outputs_checked = 0;
+  int axi_fall_cycle;
+  int axi_rise_cycle;
+  bit axi_resetting;
+  int slverr_after_core_reset;
+  int abandoned_transfers;
+
+  // versions of the tables
+  int version_lo;
+  int version_hi;
+  int lane_min [LANE_COUNT];
+
+  // traffic
+  int traffic_mode;
+  bit traffic_closed;
+  int window_start;
+  int window_count;
+  int burst_left [LANE_COUNT];
+  int lane_seq [LANE_COUNT];
+  int slot_count [LANE_COUNT];
+  int tag_seq [LANE_COUNT];
+  logic [15:0] lfsr [LANE_COUNT];
+  int run_length [LANE_COUNT];
+  int phase_lanes;
+  int phase_cycles;
+  int wrong_phase_headers;
+  int closed_headers;
+  logic [1:0] previous_slot;
+
+  // expected verdicts
+  int expect_edge [LANE_COUNT][RING];
+  int expect_tag [LANE_COUNT][RING];
+  int expect_index [LANE_COUNT][RING];
+  int expect_lo [LANE_COUNT][RING];
+  int expect_hi [LANE_COUNT][RING];
+  int head [LANE_COUNT];
+  int tail [LANE_COUNT];
+
+  // figures
+  int verdicts;
+  int latency_min;
+  int latency_max;
+  int measure_from;
+  int measure_to;
+  int measured;
+  int headers_presented;
+  int during_batch;
+  int switched_early;
+
+  // counter tally
+  longint unsigned tally [0:1023];
+  int log_edge [0:LOG_SIZE-1];
+  int log_index [0:LOG_SIZE-1];
+  int log_total;
+
+  // axi master
+  bit write_busy;
+  bit read_busy;
+  bit write_accepted;
+  bit read_accepted;
+  int async_count;
+  logic [15:0] async_read_addr;
+  logic [31:0] async_read_expect;
+  logic [31:0] async_read_mask;
+  logic [1:0] async_read_resp;
+  logic [15:0] async_write_addr;
+  logic [31:0] async_write_data;
+  logic [1:0] async_write_resp;
+
+  task automatic fail(input string message);
+    errors++;
+    messages++;
+    if (messages <= MAX_MESSAGES) begin
+      $display("ERROR at %0t edge %0d: %s", $realtime, cycle, message);
+    end
+  endtask
+
+  function automatic int lane_phase(input int lane);
+    return lane % LANES;
+  endfunction
+
+  function automatic logic [1:0] expected_state(input int index, input int version, input int pipe);
+    return headers[index][72 + 2 * (4 * version + pipe) +: 2];
+  endfunction
+
+  // clocks
+
+  initial begin
+    clk = 1'b0;
+    s_axi_aclk = 1'b0;
+    cycle = 0;
+    wait (period_ns > 0.0);
+    forever begin
+      #(low_ns);
+      cycle = cycle + 1;
+      clk = 1'b1;
+      s_axi_aclk = ~s_axi_aclk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  task automatic phase_point();
+    do begin
+      @(negedge clk);
+    end while (s_axi_aclk !== 1'b0);
+  endtask
+
+  // header driver
+
+  always @(negedge clk) begin : drive_headers
+    logic [1:0] slot;
+    logic [71:0] key;
+    int index;
+    bit open;
+    bit present;
+    logic [31:0] phase;
+    slot = hdr_slot;
+    hdr_valid = '0;
+
+    if (rst_n && core_e0 > 0 && outputs_checked) begin
+      if (cycle < core_e0 + INIT_CYCLES && slot[1] !== 1'b0) begin
+        fail($sformatf("hdr_slot[1] high at edge %0d, before E0+%0d (E0 = %0d)", cycle, INIT_CYCLES, core_e0));
+      end
+      if (cycle == core_e0 + INIT_CYCLES && slot[1] !== 1'b1) begin
+        fail($sformatf("hdr_slot[1] low at E0+%0d (E0 = %0d)", INIT_CYCLES, core_e0));
+      end
+      if (cycle > core_e0 + INIT_CYCLES && $isunknown(slot)) begin
+        fail("hdr_slot unknown after initialization");
+      end
+      if (slot[1] === 1'b1 && previous_slot[1] === 1'b1 && slot[0] === previous_slot[0]) begin
+        fail("hdr_slot[0] did not alternate");
+      end
+    end
+    if (!rst_n && cycle >= core_fall_edge + 8 && slot[1] !== 1'b0) begin
+      fail("hdr_slot[1] not low from the eighth edge of core reset");
+    end
+    previous_slot = slot;
+
+    for (int i = 0; i < LANE_COUNT; i++) begin
+      phase = lane_phase(i);
+      open = (slot[1] === 1'b1) && (slot[0] === phase[0]);
+      present = 0;
+      if (open && rst_n) begin
+        slot_count[i]++;
+        case (traffic_mode)
+          TRAFFIC_FULL: present = 1;
+          TRAFFIC_SEVEN: present = ((slot_count[i] + i) % 8) != 0;
+          TRAFFIC_BURST: present = burst_left[i] > 0;
+          TRAFFIC_RANDOM: begin
+            lfsr[i] = {lfsr[i][14:0], lfsr[i][15] ^ lfsr[i][13] ^ lfsr[i][12] ^ lfsr[i][10]};
+            present = lfsr[i][1:0] != 2'b00 && run_length[i] < 7;
+          end
+          default: present = 0;
+        endcase
+        run_length[i] = present ? run_length[i] + 1 : 0;
+      end
+      if (present) begin
+        if (traffic_mode == TRAFFIC_BURST) begin
+          burst_left[i]--;
+        end
+        index = window_start + ((lane_seq[i] + 7 * i) % window_count);
+        lane_seq[i]++;
+        key = headers[index][71:0];
+        key[71:55] = {i[2:0], tag_seq[i][13:0]};
+        hdr_key[72*i +: 72] = key;
+        hdr_valid[i] = 1'b1;
+        if (tail[i] - head[i] >= RING) begin
+          fail($sformatf("lane %0d: more than %0d lookups in flight", i, RING));
+        end
+        expect_edge[i][tail[i] % RING] = cycle + 1;
+        expect_tag[i][tail[i] % RING] = int'(key[71:55]);
+        expect_index[i][tail[i] % RING] = index;
+        expect_lo[i][tail[i] % RING] = version_lo;
+        expect_hi[i][tail[i] % RING] = version_hi;
+        tail[i]++;
+        tag_seq[i]++;
+        headers_presented++;
+      end else if (phase_cycles > 0 && phase_lanes[i] && slot[1] === 1'b1 && slot[0] !== phase[0]) begin
+        hdr_key[72*i +: 72] = {17'h1ABCD, 6'd21, 1'b1, 48'h2001_0db8_1234} ^ {40'd0, cycle};
+        hdr_valid[i] = 1'b1;
+        wrong_phase_headers++;
+      end else if (traffic_closed && traffic_mode != TRAFFIC_OFF && slot[1] === 1'b0) begin
+        hdr_key[72*i +: 72] = headers[window_start][71:0] ^ {55'd0, 17'(cycle)};
+        hdr_valid[i] = 1'b1;
+        closed_headers++;
+      end
+    end
+    if (phase_cycles > 0) begin
+      phase_cycles--;
+    end
+  end
+
+  // verdict monitor
+
+  function automatic longint unsigned count_upto(input int index, input int edge_limit);
+    longint unsigned count;
+    int first;
+    count = tally[index];
+    first = (log_total > LOG_SIZE) ? log_total - LOG_SIZE : 0;
+    for (int n = log_total - 1; n >= first; n--) begin
+      if (log_edge[n % LOG_SIZE] <= edge_limit) begin
+        return count;
+      end
+      if (log_index[n % LOG_SIZE] == index) begin
+        count--;
+      end
+    end
+    return (first == 0) ? count : 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  task automatic take_verdict(input int lane, input logic [50:0] data);
+    int slot;
+    int index;
+    int pipe;
+    int peer;
+    int latency;
+    int found;
+    int low;
+    logic [1:0] state;
+    logic [31:0] action;
+    string expected;
+    pipe = lane / LANES;
+    if (head[lane] == tail[lane]) begin
+      fail($sformatf("lane %0d: verdict %013h without a header", lane, data));
+      return;
+    end
+    slot = head[lane] % RING;
+    head[lane]++;
+    index = expect_index[lane][slot];
+    peer = int'(headers[index][54:49]);
+    latency = cycle + 1 - expect_edge[lane][slot];
+    verdicts++;
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (latency != LATENCY) begin
+      fail($sformatf("lane %0d: header sampled at edge %0d got its verdict after %0d cycles", lane,
+                     expect_edge[lane][slot], latency));
+    end
+    if (measure_from > 0 && cycle + 1 >= measure_from && (measure_to == 0 || cycle + 1 < measure_to)) begin
+      measured++;
+    end
+    if (int'(data[50:34]) != expect_tag[lane][slot]) begin
+      fail($sformatf("lane %0d: verdict tag %05h, expected %05h", lane, data[50:34], expect_tag[lane][slot]));
+    end
+
+    found = -1;
+    low = expect_lo[lane][slot] > lane_min[lane] ? expect_lo[lane][slot] : lane_min[lane];
+    expected = "";
+    for (int v = low; v <= expect_hi[lane][slot] && v < VERSIONS; v++) begin
+      state = expected_state(index, v, pipe);
+      action = action_table[v][pipe][{peer[5:0], state}];
+      expected = {expected, $sformatf(" v%0d:%0d/%08h", v, state, action)};
+      if (found < 0 && data[33:32] == state && data[31:0] == action) begin
+        found = v;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("lane %0d: header %0d key %018h sampled at edge %0d: verdict state %0d action %08h, expected%s",
+                     lane, index, headers[index][71:0], expect_edge[lane][slot], data[33:32], data[31:0], expected));
+    end else begin
+      lane_min[lane] = found;
+      if (expect_lo[lane][slot] < expect_hi[lane][slot]) begin
+        during_batch++;
+        if (found > expect_lo[lane][slot]) switched_early++;
+      end
+    end
+
+    tally[{pipe[1:0], peer[5:0], data[33:32]}]++;
+    log_edge[log_total % LOG_SIZE] = cycle;
+    log_index[log_total % LOG_SIZE] = {pipe[1:0], peer[5:0], data[33:32]};
+    log_total++;
+  endtask
+
+  always @(negedge clk) begin : watch_verdicts
+    logic [50:0] data;
+    int slot;
+    if (outputs_checked) begin
+      if (!rst_n && cycle >= core_fall_edge + 8) begin
+        if (vrd_valid !== '0) begin
+          fail($sformatf("vrd_valid %b during core reset, from the eighth edge", vrd_valid));
+        end
+        for (int i = 0; i < LANE_COUNT; i++) begin
+          head[i] = tail[i];
+        end
+      end else begin
+        for (int i = 0; i < LANE_COUNT; i++) begin
+          data = vrd_data[51*i +: 51];
+          if ($isunknown(vrd_valid[i])) begin
+            fail($sformatf("lane %0d: vrd_valid unknown", i));
+          end else if (vrd_valid[i]) begin
+            if ($isunknown(data)) begin
+              fail($sformatf("lane %0d: vrd_data unknown while valid", i));
+            end
+            take_verdict(i, data);
+          end else if (head[i] != tail[i]) begin
+            slot = head[i] % RING;
+            if (expect_edge[i][slot] + LATENCY + LATE_GRACE < cycle + 1) begin
+              fail($sformatf("lane %0d: no verdict for header %0d sampled at edge %0d", i, expect_index[i][slot],
+                             expect_edge[i][slot]));
+              head[i]++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // axi checks on every cycle
+
+  always @(negedge clk) begin : watch_axi
+    int upcoming;
+    bit accepting;
+    if (s_axi_aclk === 1'b0 && outputs_checked) begin
+      #(quarter_ns);
+      upcoming = cycle + 1;
+      if (s_axi_aresetn && !axi_resetting) begin
+        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+          fail("axi handshake output unknown");
+        end
+      end
+      if (!s_axi_aresetn && cycle >= axi_fall_cycle + 8) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
+          fail("axi outputs not idle from the fourth s_axi_aclk edge of s_axi_aresetn");
+        end
+      end
+      accepting = (s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1) ||
+                  (s_axi_arvalid && s_axi_arready === 1'b1);
+      if (accepting && s_axi_aresetn && cycle < axi_rise_cycle + 6) begin
+        fail("axi transfer accepted before the fourth s_axi_aclk edge after s_axi_aresetn rose");
+      end
+      if (accepting && core_window && upcoming >= core_fall_edge + 8 &&
+          (core_e0 < 0 || upcoming < core_e0 + INIT_CYCLES)) begin
+        fail("axi transfer accepted during core reset or initialization");
+      end
+      if (s_axi_aresetn && !axi_resetting && cycle >= axi_fall_cycle + 8) begin
+        if (s_axi_bvalid === 1'b1 && !write_accepted) begin
+          fail("write response without an accepted write");
+        end
+        if (s_axi_rvalid === 1'b1 && !read_accepted) begin
+          fail("read response without an accepted read");
+        end
+      end
+    end
+  end
+
+  // axi master
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           input bit commit, output logic [1:0] resp, output int accept_edge,
+                           output int response_edge, output bit abandoned);
+    bit address_done;
+    bit data_done;
+    int start;
+    while (write_busy) phase_point();
+    write_busy = 1;
+    abandoned = 0;
+    accept_edge = -1;
+    response_edge = -1;
+    resp = 2'b11;
+    phase_point();
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    address_done = 0;
+    data_done = 0;
+    start = cycle;
+    forever begin
+      #(quarter_ns);
+      if (!s_axi_aresetn) begin
+        abandoned = 1;
+        abandoned_transfers++;
+        break;
+      end
+      if (!(address_done && data_done)) begin
+        if (s_axi_awready === 1'b1) address_done = 1;
+        if (s_axi_wready === 1'b1) data_done = 1;
+        if (address_done && data_done) begin
+          accept_edge = cycle + 1;
+          write_accepted = 1;
+          if (commit) version_hi++;
+        end
+      end else if (s_axi_bvalid === 1'b1) begin
+        resp = s_axi_bresp;
+        response_edge = cycle + 1;
+        break;
+      end
+      if (cycle - start > AXI_TIMEOUT) begin
+        fail($sformatf("write to %04h not answered after %0d cycles", addr, AXI_TIMEOUT));
+        abandoned = 1;
+        break;
+      end
+      phase_point();
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (response_edge >= 0) begin
+      phase_point();
+    end
+    write_accepted = 0;
+    write_busy = 0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output int accept_edge, output int response_edge, output bit abandoned);
+    int start;
+    while (read_busy) phase_point();
+    read_busy = 1;
+    abandoned = 0;
+    accept_edge = -1;
+    response_edge = -1;
+    resp = 2'b11;
+    data = '0;
+    phase_point();
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    start = cycle;
+    forever begin
+      #(quarter_ns);
+      if (!s_axi_aresetn) begin
+        abandoned = 1;
+        abandoned_transfers++;
+        break;
+      end
+      if (accept_edge < 0) begin
+        if (s_axi_arready === 1'b1) begin
+          accept_edge = cycle + 1;
+          read_accepted = 1;
+        end
+      end else if (s_axi_rvalid === 1'b1) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        response_edge = cycle + 1;
+        break;
+      end
+      if (cycle - start > AXI_TIMEOUT) begin
+        fail($sformatf("read of %04h not answered after %0d cycles", addr, AXI_TIMEOUT));
+        abandoned = 1;
+        break;
+      end
+      phase_point();
+      if (accept_edge >= 0) s_axi_arvalid = 1'b0;
+    end
+    s_axi_arvalid = 1'b0;
+    if (response_edge >= 0) begin
+      phase_point();
+    end
+    read_accepted = 0;
+    read_busy = 0;
+  endtask
+
+  function automatic bit spans_core_reset(input int accept_edge, input int response_edge);
+    return core_fall_edge > 0 && response_edge > core_fall_edge && accept_edge <= core_fall_edge + 8;
+  endfunction
+
+  task automatic do_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                          input logic [1:0] expect_resp, input bit commit);
+    logic [1:0] resp;
+    int accept_edge;
+    int response_edge;
+    bit abandoned;
+    axi_write(addr, data, strb, commit && expect_resp == OKAY, resp, accept_edge, response_edge, abandoned);
+    if (abandoned) begin
+      if (commit && accept_edge >= 0 && expect_resp == OKAY) begin
+        fail("commit abandoned by an axi reset after it was accepted");
+      end
+      return;
+    end
+    if (spans_core_reset(accept_edge, response_edge)) begin
+      if (resp == SLVERR) begin
+        slverr_after_core_reset++;
+        if (commit && expect_resp == OKAY) version_hi--;
+        return;
+      end
+      if (response_edge > core_fall_edge + 8) begin
+        fail($sformatf("write to %04h in flight at core reset answered %0d", addr, resp));
+        return;
+      end
+    end
+    if (resp !== expect_resp) begin
+      fail($sformatf("write %08h to %04h answered %0d, expected %0d", data, addr, resp, expect_resp));
+      if (commit && expect_resp == OKAY) version_hi--;
+    end
+  endtask
+
+  task automatic check_counter_word(input int index, input logic [31:0] data, input int accept_edge,
+                                    input int response_edge);
+    longint unsigned lower;
+    longint unsigned upper;
+    while (cycle < response_edge + 2) @(negedge clk);
+    lower = count_upto(index, accept_edge - 8);
+    upper = count_upto(index, response_edge);
+    if (lower == 64'hFFFF_FFFF_FFFF_FFFF || upper == 64'hFFFF_FFFF_FFFF_FFFF) begin
+      fail($sformatf("counter %0d read took longer than the event log covers", index));
+    end else if (longint'(data) < lower || longint'(data) > upper) begin
+      fail($sformatf("counter %0d (pipe %0d peer %0d state %0d) read %0d, expected %0d to %0d (AR edge %0d, R edge %0d)",
+                     index, index >> 8, (index >> 2) & 63, index & 3, data, lower, upper, accept_edge, response_edge));
+    end
+  endtask
+
+  task automatic do_read(input logic [15:0] addr, input logic [31:0] expect_data, input logic [31:0] mask,
+                         input logic [1:0] expect_resp, output logic [31:0] data);
+    logic [1:0] resp;
+    int accept_edge;
+    int response_edge;
+    bit abandoned;
+    axi_read(addr, data, resp, accept_edge, response_edge, abandoned);
+    if (abandoned) begin
+      return;
+    end
+    if (spans_core_reset(accept_edge, response_edge)) begin
+      if (resp == SLVERR) begin
+        slverr_after_core_reset++;
+        return;
+      end
+      if (response_edge > core_fall_edge + 8) begin
+        fail($sformatf("read of %04h in flight at core reset answered %0d", addr, resp));
+        return;
+      end
+    end
+    if (resp !== expect_resp) begin
+      fail($sformatf("read of %04h answered %0d, expected %0d", addr, resp, expect_resp));
+      return;
+    end
+    if (resp != OKAY) begin
+      return;
+    end
+    if ($isunknown(data)) begin
+      fail($sformatf("read of %04h returned unknown bits %08h", addr, data));
+    end
+    if ((data & mask) !== (expect_data & mask)) begin
+      fail($sformatf("read of %04h returned %08h, expected %08h under mask %08h", addr, data, expect_data, mask));
+    end
+    if (addr >= 16'h2000 && addr < 16'h4000 && addr[2] == 1'b0) begin
+      check_counter_word(int'((addr - 16'h2000) >> 3), data, accept_edge, response_edge);
+    end
+  endtask
+
+  task automatic async_read();
+    logic [31:0] data;
+    async_count++;
+    do_read(async_read_addr, async_read_expect, async_read_mask, async_read_resp, data);
+    async_count--;
+  endtask
+
+  task automatic async_write();
+    async_count++;
+    do_write(async_write_addr, async_write_data, 4'hF, async_write_resp, 0);
+    async_count--;
+  endtask
+
+  task automatic wait_done();
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    forever begin
+      do_read(STATUS, 0, 0, OKAY, data);
+      if (data[1:0] == 2'b10) begin
+        version_lo = version_hi;
+        return;
+      end
+      if (cycle - start > DONE_TIMEOUT) begin
+        fail($sformatf("STATUS never showed done (last %08h)", data));
+        return;
+      end
+      repeat (8) @(negedge clk);
+    end
+  endtask
+
+  task automatic counter_read(input int index, input bit exact, input logic [31:0] value);
+    logic [31:0] data;
+    logic [15:0] addr;
+    addr = 16'h2000 + 16'(index * 8);
+    do_read(addr, value, exact ? 32'hFFFF_FFFF : 32'h0, OKAY, data);
+    do_read(addr + 16'd4, 0, 32'hFFFF_FFFF, OKAY, data);
+  endtask
+
+  task automatic drain();
+    int start;
+    bit busy;
+    start = cycle;
+    forever begin
+      busy = 0;
+      for (int i = 0; i < LANE_COUNT; i++) begin
+        if (head[i] != tail[i] || (traffic_mode == TRAFFIC_BURST && burst_left[i] > 0)) busy = 1;
+      end
+      if (!busy) return;
+      if (cycle - start > 4 * AXI_TIMEOUT) begin
+        fail("lanes did not drain");
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // resets
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_fall_edge = cycle;
+    core_e0 = -1;
+    core_window = 1;
+    version_hi++;
+    version_lo = version_hi;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    core_e0 = cycle + 1;
+    for (int n = 0; n < 1024; n++) tally[n] = 0;
+    log_total = 0;
+  endtask
+
+  task automatic axi_reset(input int cycles);
+    phase_point();
+    s_axi_aresetn = 1'b0;
+    axi_fall_cycle = cycle;
+    axi_resetting = 1;
+    repeat (cycles) phase_point();
+    wait (async_count == 0);
+    write_accepted = 0;
+    read_accepted = 0;
+    s_axi_aresetn = 1'b1;
+    axi_rise_cycle = cycle;
+    axi_resetting = 0;
+  endtask
+
+  // script
+
+  task automatic run_script();
+    logic [127:0] op;
+    logic [7:0] code;
+    logic [7:0] flags;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] expect_value;
+    logic [31:0] mask;
+    logic [31:0] read_data;
+    int start;
+    for (int pc = 0; pc < MAX_OPS; pc++) begin
+      op = script[pc];
+      code = op[127:120];
+      flags = op[119:112];
+      addr = op[111:96];
+      data = op[95:64];
+      expect_value = op[63:32];
+      mask = op[31:0];
+      case (code)
+        OP_END: return;
+        OP_WRITE: do_write(addr, data, flags[3:0], flags[5:4], 0);
+        OP_READ: do_read(addr, expect_value, mask, flags[5:4], read_data);
+        OP_COMMIT: do_write(CONTROL, 32'd1, 4'hF, flags[5:4], 1);
+        OP_WAIT_DONE: wait_done();
+        OP_COUNTER: counter_read(int'(addr[9:0]), flags[0], expect_value);
+        OP_IDLE: repeat (int'(data)) @(negedge clk);
+        OP_TRAFFIC: begin
+          @(negedge clk);
+          traffic_mode = int'(flags[3:0]);
+          traffic_closed = flags[4];
+          window_start = int'(addr);
+          window_count = int'(data);
+          for (int i = 0; i < LANE_COUNT; i++) begin
+            lane_seq[i] = 0;
+            burst_left[i] = int'(expect_value);
+            lfsr[i] = expect_value[15:0] ^ 16'(i * 40503) | 16'd1;
+          end
+        end
+        OP_DRAIN: drain();
+        OP_CORE_RESET: core_reset(int'(data));
+        OP_AXI_RESET: axi_reset(int'(data));
+        OP_READ_ASYNC: begin
+          async_read_addr = addr;
+          async_read_expect = expect_value;
+          async_read_mask = mask;
+          async_read_resp = flags[5:4];
+          fork
+            async_read();
+          join_none
+          #0;
+        end
+        OP_WRITE_ASYNC: begin
+          async_write_addr = addr;
+          async_write_data = data;
+          async_write_resp = flags[5:4];
+          fork
+            async_write();
+          join_none
+          #0;
+        end
+        OP_WAIT_ASYNC: wait (async_count == 0);
+        OP_PHASE: begin
+          phase_lanes = int'(addr);
+          phase_cycles = int'(data);
+          wait (phase_cycles == 0);
+          @(negedge clk);
+        end
+        OP_WAIT_INFLIGHT: begin
+          start = cycle;
+          while (!read_accepted && cycle - start < AXI_TIMEOUT) @(negedge clk);
+          if (!read_accepted) fail("read was never accepted");
+          repeat (int'(data)) @(negedge clk);
+        end
+        OP_MEASURE_START: measure_from = cycle + LATENCY + 8;
+        OP_MEASURE_STOP: measure_to = cycle + 1;
+        default: begin
+          fail($sformatf("unknown script operation %02h at %0d", code, pc));
+          return;
+        end
+      endcase
+    end
+    fail("script has no end");
+  endtask
+
+  // files
+
+  task automatic load_cases();
+    int version;
+    int pipe;
+    for (int n = 0; n < MAX_OPS; n++) script[n] = '1;
+    for (int n = 0; n < MAX_HEADERS; n++) headers[n] = '0;
+    for (int n = 0; n < MAX_ACTIONS; n++) action_list[n] = '1;
+    for (int v = 0; v < VERSIONS; v++)
+      for (int p = 0; p < PIPES; p++)
+        for (int r = 0; r < 256; r++)
+          action_table[v][p][r] = '0;
+    $readmemh({"tests/cases/", case_base, ".axi"}, script);
+    $readmemh({"tests/cases/", case_base, ".hdr"}, headers);
+    $readmemh({"tests/cases/", case_base, ".act"}, action_list);
+    if (script[0][127:120] == 8'hFF) begin
+      fail({"no script in tests/cases/", case_base, ".axi"});
+    end
+    for (int n = 0; n < MAX_ACTIONS && action_list[n][51:44] != 8'hFF; n++) begin
+      version = int'(action_list[n][51:44]);
+      pipe = int'(action_list[n][43:40]);
+      action_table[version][pipe][action_list[n][39:32]] = action_list[n][31:0];
+    end
+  endtask
+
+  initial begin : watchdog
+    wait (period_ns > 0.0);
+    repeat (WATCHDOG) @(posedge clk);
+    fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG));
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish(0);
+  end
+
+  initial begin : main
+    errors = 0;
+    messages = 0;
+    core_fall_edge = 0;
+    core_e0 = -1;
+    core_window = 1;
+    outputs_checked = 0;
+    axi_fall_cycle = 0;
+    axi_rise_cycle = 0;
+    axi_resetting = 1;
+    slverr_after_core_reset = 0;
+    abandoned_transfers = 0;
+    version_lo = 0;
+    version_hi = 0;
+    traffic_mode = TRAFFIC_OFF;
+    traffic_closed = 0;
+    window_start = 0;
+    window_count = 1;
+    phase_lanes = 0;
+    phase_cycles = 0;
+    wrong_phase_headers = 0;
+    closed_headers = 0;
+    previous_slot = 2'b00;
+    verdicts = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    measure_from = 0;
+    measure_to = 0;
+    measured = 0;
+    headers_presented = 0;
+    during_batch = 0;
+    switched_early = 0;
+    log_total = 0;
+    write_busy = 0;
+    read_busy = 0;
+    write_accepted = 0;
+    read_accepted = 0;
+    async_count = 0;
+    for (int i = 0; i < LANE_COUNT; i++) begin
+      lane_min[i] = 0;
+      burst_left[i] = 0;
+      lane_seq[i] = 0;
+      slot_count[i] = 0;
+      tag_seq[i] = 0;
+      lfsr[i] = 16'd1;
+      run_length[i] = 0;
+      head[i] = 0;
+      tail[i] = 0;
+    end
+    for (int n = 0; n < 1024; n++) tally[n] = 0;
+
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    hdr_valid = '0;
+    hdr_key = '0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "rpki_directed";
+    case_base = test_name;
+    if ($value$plusargs("seed=%d", seed)) case_base = $sformatf("%s_%0d", test_name, seed);
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
+    high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    low_ns = period_ns - high_ns;
+    quarter_ns = real'(int'(period_ns * 250.0)) / 1000.0;
+    load_cases();
+    $display("run %s, period %0.3f ns, %0d lanes", case_base, period_ns, LANE_COUNT);
+
+    // power-on reset of both domains
+    repeat (8) @(negedge clk);
+    outputs_checked = 1;
+    repeat (8) @(negedge clk);
+    phase_point();
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    core_e0 = cycle + 1;
+    axi_rise_cycle = cycle;
+    axi_resetting = 0;
+
+    if (errors == 0) run_script();
+    drain();
+    wait (async_count == 0);
+    repeat (4) @(negedge clk);
+
+    if (wrong_phase_headers > 0) $display("note: %0d headers presented in the wrong phase", wrong_phase_headers);
+    if (closed_headers > 0) $display("note: %0d headers presented while hdr_slot[1] was low", closed_headers);
+    if (slverr_after_core_reset > 0) $display("note: %0d transfers ended with SLVERR across a core reset", slverr_after_core_reset);
+    if (abandoned_transfers > 0) $display("note: %0d transfers dropped by s_axi_aresetn", abandoned_transfers);
+    $display("note: %0d headers presented, %0d verdicts checked", headers_presented, verdicts);
+    if (during_batch > 0) begin
+      $display("note: %0d verdicts sampled while a batch was applied, %0d of them on the new tables", during_batch,
+               switched_early);
+    end
+    if (verdicts > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_min != latency_max) fail($sformatf("latency ranged from %0d to %0d", latency_min, latency_max));
+    end
+    if (measure_from > 0 && measure_to > measure_from) begin
+      if (test_name == "workload") begin
+        $display("FIGURE lookups_per_cycle %0.2f", real'(measured) / real'(measure_to - measure_from));
+        $display("FIGURE window_cycles %0d", measure_to - measure_from);
+      end else begin
+        $display("FIGURE sustained_lookups_per_cycle %0.2f", real'(measured) / real'(measure_to - measure_from));
+      end
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("bench failed");
+    end
+    $finish(0);
+  end
+
+endmodule
