@@ -126,7 +126,7 @@ AXI4-Lite at reset
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
        ``s_axi_rvalid`` are sampled low from the 4th edge of ``s_axi_aclk``
    * - ``s_axi_aresetn`` released
-     - the first handshake is sampled at the 6th edge of ``s_axi_aclk`` at the earliest
+     - the first handshake is sampled at the 5th edge of ``s_axi_aclk`` at the earliest
    * - both released, initialization ended
      - one transfer at a time, a write before a read presented together
 

@@ -370,7 +370,7 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arr
 falls. Lookups, counters and a committed batch go on. A pending request is dropped, an
 uncommitted batch (journal count, staged roots and changed flags) is discarded, and
 ``reset_seen`` is set. After ``s_axi_aresetn`` rises, the slave accepts transfers from the
-sixth edge of ``s_axi_aclk`` on, because the release passes all four synchronizer stages.
+fifth edge of ``s_axi_aclk`` on, because the release passes all four synchronizer stages.
 
 Both resets are released through synchronizers, and their assertion also reaches the logic
 through ordinary flops, so every register sees its reset at an edge of its own clock.

@@ -328,7 +328,7 @@ partition, and the partition uses its ``rst_n`` pin as a synchronous reset.
        ``s_axi_aclk``
    * - ``s_axi_aresetn`` rises
      - The slave accepts transfers.
-     - first handshake sampled at the 6th edge of ``s_axi_aclk`` at the earliest
+     - first handshake sampled at the 5th edge of ``s_axi_aclk`` at the earliest
 
 An AXI reset during busy leaves the journal, staged roots and changed flags to the batch being
 applied, which completes as usual. A transfer that the slave accepts after ``rst_n`` falls but
@@ -378,9 +378,9 @@ initialization that follows is fixed in cycles.
 The AXI slave accepts its first transfer after ``hdr_slot[1]`` has risen and the end of
 initialization has crossed into the ``s_axi_aclk`` domain.
 
-After ``s_axi_aresetn`` rises, the release also passes four synchronizer stages. The slave's
-registers leave reset at the 5th edge of ``s_axi_aclk``, and the first handshake can be sampled at
-the 6th. On the core side the copy of the AXI reset is released after four ``clk`` edges, two
+After ``s_axi_aresetn`` rises, the release also passes four synchronizer stages. The last stage
+is high after the 4th edge of ``s_axi_aclk``, and the slave's ready outputs follow it at once, so
+the first handshake can be sampled at the 5th. On the core side the copy of the AXI reset is released after four ``clk`` edges, two
 ``s_axi_aclk`` cycles, so the core side is ready before the slave accepts a transfer.
 
 Floorplan
