@@ -1,0 +1,8 @@
+THREADS = 8
+
+SYNTH = gatesyn tools/synth.tcl
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+PNR_HOOKS = ESTIMATE_HOOK=tools/hooks/estimates.tcl PLACE_HOOK=tools/hooks/place.tcl TIMING_HOOK=tools/hooks/timing.tcl
+SIM_VERILATOR = poppy verilate
+SIM_FOUR_STATE = poppy sim
+EQUIV = eqcheck
