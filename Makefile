@@ -1,0 +1,244 @@
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+# libraries
+VTS = LVT RVT SLVT
+std_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+STD_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# cells kept out
+# the smallest sizes stay out as the platform has them, and so do flops without a scan twin and latches.
+# synthesis also leaves out the scan flops, which the scan swap puts in
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF*
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+
+# stage hash
+# a stage's .sum holds the hash of its inputs and settings and is rewritten only when they change, so a
+# stage is redone when the content of its inputs changes and never for their dates alone
+define stage_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_logged
+	@mkdir -p $(dir $(1))
+	@echo "$(2): $(notdir $(1))"
+	@$(3) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+endef
+
+FORCE:
+
+.PHONY: FORCE pipe-synth pipe-floorplan pipe-grid pipe-scan pipe-place pipe-abstract \
+	pipe-timing pipe-congestion pipe-picture pipe-early \
+	top-synth top-floorplan top-grid top-scan top-place top-timing top-congestion top-picture top-early \
+	check-floorplan check-floorplan-on check-slvt check-bad-floorplan check-bad-slvt clean-flow
+
+# partition
+PIPE = build/sav_pipe
+PIPE_RTL = rtl/sav_pkg.sv rtl/sav_clock_gate.sv rtl/sav_sram_256x128.sv rtl/sav_sram_256x32.sv \
+	rtl/sav_pipe.sv rtl/sav_pipe_update.sv rtl/sav_lane.sv rtl/sav_level.sv rtl/sav_route_pick.sv \
+	rtl/sav_bucket_pick.sv rtl/sav_state.sv rtl/sav_roa_entry.sv rtl/sav_action.sv
+PIPE_MACROS = fakeram_256x128 fakeram7_256x32
+PIPE_LIBS_SS = $(call std_libs,SS) $(PIPE_MACROS:%=$(LIB_DIR)/%.lib)
+PIPE_LEFS = $(STD_LEFS) $(PIPE_MACROS:%=$(LEF_DIR)/%.lef)
+PIPE_ENV = DESIGN=sav_pipe RESULT_DIR=$(PIPE) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SETTINGS=flow/sav_pipe.settings.tcl SDC_FILE=constraints/sav_pipe.func.sdc \
+	LIB_FILES="$(PIPE_LIBS_SS)" LEF_FILES="$(PIPE_LEFS)"
+PIPE_SYNTH_VARS = RTL_FILES="$(PIPE_RTL)" BLACKBOXES="" RESET_INPUTS=rst_n DONT_USE="$(DONT_USE)"
+PIPE_LAYOUT_VARS = DONT_USE="$(LAYOUT_DONT_USE)" $(PNR_HOOKS)
+
+pipe-synth: $(PIPE)/synth/sav_pipe.v
+pipe-floorplan: $(PIPE)/2_floorplan.odb
+pipe-grid: $(PIPE)/3_grid.odb
+pipe-scan: $(PIPE)/4_scan.odb
+pipe-place: $(PIPE)/5_place.odb
+
+$(PIPE)/synth/sav_pipe.sum: FORCE
+	$(call stage_sum,$(PIPE_RTL) tools/synth.tcl constraints/sav_pipe.func.sdc,$(PIPE_LIBS_SS) $(DONT_USE))
+$(PIPE)/synth/sav_pipe.v: $(PIPE)/synth/sav_pipe.sum
+	$(call run_logged,$(PIPE)/logs/1_synth.log,synthesis,env $(PIPE_ENV) $(PIPE_SYNTH_VARS) $(SYNTH))
+
+$(PIPE)/2_floorplan.sum: FORCE | $(PIPE)/synth/sav_pipe.v
+	$(call stage_sum,$(PIPE)/synth/sav_pipe.v flow/floorplan.tcl flow/sav_pipe.settings.tcl,$(PIPE_LEFS))
+$(PIPE)/2_floorplan.odb: $(PIPE)/2_floorplan.sum
+	$(call run_logged,$(PIPE)/logs/2_floorplan.log,floorplan,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) NETLIST=$(PIPE)/synth/sav_pipe.v $(PNR) flow/floorplan.tcl)
+
+$(PIPE)/3_grid.sum: FORCE | $(PIPE)/2_floorplan.odb
+	$(call stage_sum,$(PIPE)/2_floorplan.odb flow/grid.tcl flow/sav_pipe.settings.tcl,)
+$(PIPE)/3_grid.odb: $(PIPE)/3_grid.sum
+	$(call run_logged,$(PIPE)/logs/3_grid.log,power grid,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) INPUT_DB=$(PIPE)/2_floorplan.odb $(PNR) flow/grid.tcl)
+
+$(PIPE)/4_scan.sum: FORCE | $(PIPE)/3_grid.odb
+	$(call stage_sum,$(PIPE)/3_grid.odb flow/scan.tcl flow/sav_pipe.settings.tcl,)
+$(PIPE)/4_scan.odb: $(PIPE)/4_scan.sum
+	$(call run_logged,$(PIPE)/logs/4_scan.log,scan swap,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) INPUT_DB=$(PIPE)/3_grid.odb $(PNR) flow/scan.tcl)
+
+$(PIPE)/5_place.sum: FORCE | $(PIPE)/4_scan.odb
+	$(call stage_sum,$(PIPE)/4_scan.odb flow/place.tcl flow/stitch.tcl flow/sav_pipe.settings.tcl \
+		constraints/sav_pipe.func.sdc constraints/scan_free.sdc tools/hooks/estimates.tcl tools/hooks/place.tcl,$(PIPE_LIBS_SS) $(LAYOUT_DONT_USE))
+$(PIPE)/5_place.odb: $(PIPE)/5_place.sum
+	$(call run_logged,$(PIPE)/logs/5_place.log,placement,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) INPUT_DB=$(PIPE)/4_scan.odb $(PNR) flow/place.tcl)
+
+# placed partition
+# timing of the saved placement in a session of its own, on placement estimates and on trial routes
+pipe-timing: $(PIPE)/5_place.odb
+	$(call run_logged,$(PIPE)/logs/5_timing.log,placed timing,env $(PIPE_ENV) $(PNR_HOOKS) INPUT_DB=$(PIPE)/5_place.odb $(PNR) flow/timing.tcl)
+	@grep -E '^(estimate:|worst slack|tns)' $(PIPE)/logs/5_timing.log
+
+pipe-congestion: $(PIPE)/5_place.odb
+	$(call run_logged,$(PIPE)/logs/5_congestion.log,trial global route,env $(PIPE_ENV) INPUT_DB=$(PIPE)/5_place.odb $(PNR) flow/congestion.tcl)
+	@grep -A10 "Final congestion report" $(PIPE)/logs/5_congestion.log
+	@grep -E "GRT-9011|GRT-9038" $(PIPE)/logs/5_congestion.log
+
+pipe-picture: $(PIPE)/5_place.odb
+	$(call run_logged,$(PIPE)/logs/5_picture.log,layout picture,env QT_QPA_PLATFORM=offscreen LEF_FILES="$(PIPE_LEFS)" \
+		DEF_FILE=$(PIPE)/5_place.def IMAGE_FILE=$(abspath $(PIPE)/reports/5_place.png) RESOLUTION=0.25 openroad -exit -no_splash flow/picture.tcl)
+
+pipe-early: $(PIPE)/5_place.odb
+	signoff run signoff/sav_pipe.toml --early $(PIPE)/5_place.def --out build/signoff_early_sav_pipe
+
+# partition views
+# each corner's view is written in a session of its own, from the func constraints without set_driving_cell
+PIPE_VIEW = $(PIPE)/abstract
+PIPE_CORNERS = slow typical fast
+kit_slow = SS
+kit_typical = TT
+kit_fast = FF
+
+pipe-abstract: $(PIPE_VIEW)/sav_pipe.lef $(PIPE_CORNERS:%=$(PIPE_VIEW)/sav_pipe_%.lib)
+
+.SECONDARY: $(PIPE_CORNERS:%=$(PIPE_VIEW)/lib_%.sum)
+
+$(PIPE_VIEW)/view.sdc: constraints/sav_pipe.func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(PIPE_VIEW)/lef.sum: FORCE | $(PIPE)/5_place.odb
+	$(call stage_sum,$(PIPE)/5_place.odb flow/abstract_lef.tcl,)
+$(PIPE_VIEW)/sav_pipe.lef: $(PIPE_VIEW)/lef.sum
+	$(call run_logged,$(PIPE)/logs/6_abstract_lef.log,partition lef,env $(PIPE_ENV) INPUT_DB=$(PIPE)/5_place.odb $(PNR) flow/abstract_lef.tcl)
+
+$(PIPE_VIEW)/lib_%.sum: FORCE | $(PIPE)/5_place.odb $(PIPE_VIEW)/view.sdc
+	$(call stage_sum,$(PIPE)/5_place.odb $(PIPE_VIEW)/view.sdc flow/abstract_lib.tcl constraints/scan_free.sdc \
+		tools/hooks/estimates.tcl,$(call std_libs,$(kit_$*)))
+$(PIPE_VIEW)/sav_pipe_%.lib: $(PIPE_VIEW)/lib_%.sum
+	$(call run_logged,$(PIPE)/logs/6_abstract_$*.log,partition view $*,env $(PIPE_ENV) CORNER=$* VIEW_SDC=$(PIPE_VIEW)/view.sdc \
+		LIB_FILES="$(call std_libs,$(kit_$*)) $(PIPE_MACROS:%=$(LIB_DIR)/%.lib)" $(PNR_HOOKS) INPUT_DB=$(PIPE)/5_place.odb $(PNR) flow/abstract_lib.tcl)
+
+# top
+TOP = build/sav_top
+TOP_RTL = rtl/sav_pkg.sv rtl/sav_clock_gate.sv rtl/sav_sram_256x128.sv rtl/sav_regfile_128x64.sv \
+	rtl/sav_reset_sync.sv rtl/sav_top.sv rtl/sav_resets.sv rtl/sav_slot.sv rtl/sav_axi_slave.sv \
+	rtl/sav_registers.sv rtl/sav_journal.sv rtl/sav_apply.sv rtl/sav_counters.sv rtl/sav_counter_pipe.sv \
+	rtl/sav_pipe.sv
+TOP_MACROS = fakeram_256x128 fakeregfile_128x64
+TOP_LIBS_SS = $(call std_libs,SS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_slow.lib
+TOP_LEFS = $(STD_LEFS) $(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(PIPE_VIEW)/sav_pipe.lef
+TOP_ENV = DESIGN=sav_top RESULT_DIR=$(TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SETTINGS=flow/sav_top.settings.tcl SDC_FILE=constraints/sav_top.func.sdc \
+	LIB_FILES="$(TOP_LIBS_SS)" LEF_FILES="$(TOP_LEFS)"
+TOP_SYNTH_VARS = RTL_FILES="$(TOP_RTL)" BLACKBOXES=sav_pipe RESET_INPUTS="rst_n s_axi_aresetn" DONT_USE="$(DONT_USE)"
+TOP_LAYOUT_VARS = DONT_USE="$(LAYOUT_DONT_USE)" $(PNR_HOOKS)
+
+top-synth: $(TOP)/synth/sav_top.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-grid: $(TOP)/3_grid.odb
+top-scan: $(TOP)/4_scan.odb
+top-place: $(TOP)/5_place.odb
+
+$(TOP)/synth/sav_top.sum: FORCE | $(PIPE_VIEW)/sav_pipe_slow.lib
+	$(call stage_sum,$(TOP_RTL) tools/synth.tcl constraints/sav_top.func.sdc $(PIPE_VIEW)/sav_pipe_slow.lib,$(TOP_LIBS_SS) $(DONT_USE))
+$(TOP)/synth/sav_top.v: $(TOP)/synth/sav_top.sum
+	$(call run_logged,$(TOP)/logs/1_synth.log,synthesis,env $(TOP_ENV) $(TOP_SYNTH_VARS) $(SYNTH))
+
+$(TOP)/2_floorplan.sum: FORCE | $(TOP)/synth/sav_top.v $(PIPE_VIEW)/sav_pipe.lef
+	$(call stage_sum,$(TOP)/synth/sav_top.v $(PIPE_VIEW)/sav_pipe.lef flow/top_floorplan.tcl flow/sav_top.settings.tcl,$(TOP_LEFS))
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
+	$(call run_logged,$(TOP)/logs/2_floorplan.log,top floorplan,env $(TOP_ENV) $(TOP_LAYOUT_VARS) NETLIST=$(TOP)/synth/sav_top.v $(PNR) flow/top_floorplan.tcl)
+
+$(TOP)/3_grid.sum: FORCE | $(TOP)/2_floorplan.odb
+	$(call stage_sum,$(TOP)/2_floorplan.odb flow/top_grid.tcl flow/sav_top.settings.tcl,)
+$(TOP)/3_grid.odb: $(TOP)/3_grid.sum
+	$(call run_logged,$(TOP)/logs/3_grid.log,top power grid,env $(TOP_ENV) $(TOP_LAYOUT_VARS) INPUT_DB=$(TOP)/2_floorplan.odb $(PNR) flow/top_grid.tcl)
+
+$(TOP)/4_scan.sum: FORCE | $(TOP)/3_grid.odb
+	$(call stage_sum,$(TOP)/3_grid.odb flow/scan.tcl flow/sav_top.settings.tcl,)
+$(TOP)/4_scan.odb: $(TOP)/4_scan.sum
+	$(call run_logged,$(TOP)/logs/4_scan.log,top scan swap,env $(TOP_ENV) $(TOP_LAYOUT_VARS) INPUT_DB=$(TOP)/3_grid.odb $(PNR) flow/scan.tcl)
+
+$(TOP)/5_place.sum: FORCE | $(TOP)/4_scan.odb
+	$(call stage_sum,$(TOP)/4_scan.odb flow/place.tcl flow/stitch.tcl flow/sav_top.settings.tcl \
+		constraints/sav_top.func.sdc constraints/scan_free.sdc tools/hooks/estimates.tcl tools/hooks/place.tcl \
+		$(PIPE_VIEW)/sav_pipe_slow.lib,$(TOP_LIBS_SS) $(LAYOUT_DONT_USE))
+$(TOP)/5_place.odb: $(TOP)/5_place.sum
+	$(call run_logged,$(TOP)/logs/5_place.log,top placement,env $(TOP_ENV) $(TOP_LAYOUT_VARS) INPUT_DB=$(TOP)/4_scan.odb $(PNR) flow/place.tcl)
+
+# placed top
+top-timing: $(TOP)/5_place.odb
+	$(call run_logged,$(TOP)/logs/5_timing.log,placed timing,env $(TOP_ENV) $(PNR_HOOKS) INPUT_DB=$(TOP)/5_place.odb $(PNR) flow/timing.tcl)
+	@grep -E '^(estimate:|worst slack|tns)' $(TOP)/logs/5_timing.log
+
+top-congestion: $(TOP)/5_place.odb
+	$(call run_logged,$(TOP)/logs/5_congestion.log,trial global route,env $(TOP_ENV) INPUT_DB=$(TOP)/5_place.odb $(PNR) flow/congestion.tcl)
+	@grep -A12 "Final congestion report" $(TOP)/logs/5_congestion.log
+	@grep -E "GRT-9011|GRT-9038" $(TOP)/logs/5_congestion.log
+
+top-picture: $(TOP)/5_place.odb
+	$(call run_logged,$(TOP)/logs/5_picture.log,layout picture,env QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" \
+		DEF_FILE=$(TOP)/5_place.def IMAGE_FILE=$(abspath $(TOP)/reports/5_place.png) RESOLUTION=0.3 openroad -exit -no_splash flow/picture.tcl)
+
+top-early: $(TOP)/5_place.odb
+	signoff run signoff/sav_top.toml --early $(TOP)/5_place.def --out build/signoff_early_sav_top
+
+# checks
+# each check prints a line for every target that it holds the layout to, and fails when it cannot read
+# what it needs
+CHECKS = build/checks
+define check_floorplan
+	@mkdir -p $(CHECKS)
+	@env LEVEL=$(1) LEF_FILES="$(2)" DEF_FILE=$(3) SETTINGS=$(4) LIMITS=$(5) \
+		openroad -exit -no_splash scripts/check_floorplan.tcl > $(6) 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL)|checks,' $(6); exit $$status
+endef
+
+check-floorplan: $(PIPE)/5_place.odb $(TOP)/5_place.odb
+	$(call check_floorplan,pipe,$(PIPE_LEFS),$(PIPE)/5_place.def,flow/sav_pipe.settings.tcl,signoff/sav_pipe.limits.toml,$(CHECKS)/floorplan_pipe.log)
+	$(call check_floorplan,top,$(TOP_LEFS),$(TOP)/5_place.def,flow/sav_top.settings.tcl,signoff/sav_top.limits.toml,$(CHECKS)/floorplan_top.log)
+
+check-floorplan-on:
+	$(call check_floorplan,pipe,$(PIPE_LEFS),$(DEF),flow/sav_pipe.settings.tcl,signoff/sav_pipe.limits.toml,$(CHECKS)/floorplan_on.log)
+
+check-slvt: $(PIPE)/5_place.odb $(TOP)/5_place.odb
+	python3 scripts/check_slvt.py $(PIPE)/5_place.def
+	python3 scripts/check_slvt.py $(TOP)/5_place.def
+
+# bad inputs
+# each check must fail on them, for the faults that they hold, and on a layout that is missing
+check-bad-floorplan: $(PIPE)/5_place.odb
+	@mkdir -p $(CHECKS)
+	@env LEF_FILES="$(PIPE_LEFS)" DEF_FILE=$(PIPE)/5_place.def BAD_DEF=$(CHECKS)/floorplan_faults.def \
+		openroad -exit -no_splash tests/cases/floorplan_faults.tcl > $(CHECKS)/floorplan_faults.log 2>&1
+	@if $(MAKE) -s check-floorplan-on DEF=$(CHECKS)/floorplan_faults.def > $(CHECKS)/floorplan_bad.out 2>&1; then \
+		echo "check_floorplan passed a layout with faults"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS)/floorplan_bad.out
+	@grep -q 'FAIL: sram orientation' $(CHECKS)/floorplan_bad.out && grep -q 'FAIL: pins on their edges' $(CHECKS)/floorplan_bad.out
+	@if $(MAKE) -s check-floorplan-on DEF=$(CHECKS)/missing.def > $(CHECKS)/floorplan_missing.out 2>&1; then \
+		echo "check_floorplan passed a missing layout"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS)/floorplan_missing.out
+	@echo "check_floorplan fails as it should"
+
+check-bad-slvt:
+	@if python3 scripts/check_slvt.py tests/cases/slvt_heavy.def; then echo "check_slvt passed an SLVT-heavy layout"; exit 1; fi
+	@if python3 scripts/check_slvt.py $(CHECKS)/missing.def; then echo "check_slvt passed a missing layout"; exit 1; fi
+	@echo "check_slvt fails as it should"
+
+clean-flow:
+	rm -rf $(PIPE) $(TOP) $(CHECKS)

@@ -1,0 +1,119 @@
+# scan chains
+# the flops are stitched by place after the first global placement, in one group of chains for each
+# clock. the flops of a group are cut into one stripe of equal count per chain, and each chain runs north
+# through the west half of its stripe and back south through the east half, in bands of 20 rows walked
+# alternately east and west, so that it starts and ends at the south edge where its pins are
+set block [ord::get_db_block]
+set band 5.4
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc serpentine {flops band direction} {
+    set rows {}
+    foreach flop $flops {
+        dict lappend rows [expr {int(floor([lindex $flop 2] / $band))}] $flop
+    }
+    set order {}
+    set east 1
+    foreach row [lsort -integer -$direction [dict keys $rows]] {
+        set members [lsort -real -index 1 [dict get $rows $row]]
+        if {!$east} {
+            set members [lreverse $members]
+        }
+        lappend order {*}$members
+        set east [expr {!$east}]
+    }
+    return $order
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend groups [clock_port $inst] [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+foreach clock [dict keys $groups] {
+    if {![dict exists $scan_groups $clock]} {
+        error "stitch: [llength [dict get $groups $clock]] scan flops on clock '$clock', which has no chain"
+    }
+}
+
+set lengths {}
+dict for {clock chains} $scan_groups {
+    if {![dict exists $groups $clock]} {
+        error "stitch: no scan flops on clock $clock"
+    }
+    set flops [lsort -real -index 1 [dict get $groups $clock]]
+    set count [llength $flops]
+    set stripes [llength $chains]
+    foreach chain $chains stripe_index [lsearch -all $chains *] {
+        set first [expr {$stripe_index * $count / $stripes}]
+        set last [expr {($stripe_index + 1) * $count / $stripes - 1}]
+        set stripe [lrange $flops $first $last]
+        set half [expr {[llength $stripe] / 2}]
+        set order [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band increasing] \
+            [serpentine [lrange $stripe $half end] $band decreasing]]
+
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set source [$scan_in getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $scan_in connect $source
+        }
+        foreach flop $order {
+            set inst [lindex $flop 0]
+            [$inst findITerm SI] connect $source
+            set source [[$inst findITerm QN] getNet]
+            if {$source eq "NULL"} {
+                set source [odb::dbNet_create $block "[$inst getName]_scan"]
+                [$inst findITerm QN] connect $source
+            }
+        }
+
+        # the rtl ties scan_out low, so its tie cell goes once the chain drives the port
+        set tied [$scan_out getNet]
+        if {$tied ne "NULL"} {
+            $scan_out disconnect
+            foreach iterm [$tied getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+                    odb::dbInst_destroy $driver
+                }
+            }
+            if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+                odb::dbNet_destroy $tied
+            }
+        }
+        $scan_out connect $source
+        lappend lengths "$chain:[llength $order]"
+    }
+}
+puts "stitch: chains [join $lengths { }]"
