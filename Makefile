@@ -242,3 +242,24 @@ check-bad-slvt:
 
 clean-flow:
 	rm -rf $(PIPE) $(TOP) $(CHECKS)
+
+# testbench
+include tb/bench.mk
+
+# continuous integration
+CI_OUT = build/ci
+.PHONY: ci ci-pipe-function ci-top-function ci-early ci-checks
+
+ci: ci-pipe-function ci-top-function ci-early ci-checks
+
+ci-pipe-function:
+	signoff run signoff/sav_pipe.toml --only lock,design,bench,mutants --out $(CI_OUT)/sav_pipe_function
+
+ci-top-function: pipe-abstract
+	signoff run signoff/sav_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/sav_top_function
+
+ci-early: pipe-place top-place
+	signoff run signoff/sav_pipe.toml --early $(PIPE)/5_place.def --out $(CI_OUT)/sav_pipe_early
+	signoff run signoff/sav_top.toml --early $(TOP)/5_place.def --out $(CI_OUT)/sav_top_early
+
+ci-checks: check-floorplan check-slvt check-bad-floorplan check-bad-slvt
