@@ -24,6 +24,7 @@
   "rtl/sav_apply.sv",
   "rtl/sav_counter_pipe.sv",
   "rtl/sav_counters.sv",
+  "rtl/sav_channel_stage.sv",
   "rtl/sav_top.sv"
  ],
  "inc": [],

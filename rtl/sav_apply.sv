@@ -1,4 +1,6 @@
-module sav_apply (
+module sav_apply #(
+  parameter int CHANNEL_STAGES = 1
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
@@ -28,9 +30,11 @@ module sav_apply (
   input  logic [3:0]            upd_busy
 );
 
-  // upd_ready and upd_busy of a pipe are ignored for six cycles after its entry is driven,
-  // so the first value used here was sampled five edges after the partition took the entry
-  localparam logic [2:0] HOLDOFF = 3'd6;
+  // upd_ready and upd_busy of a pipe are ignored for six cycles after its entry is driven, plus two for
+  // each channel stage that the entry and its status cross, so the first value used here is the one
+  // that the partition drove four edges after it took the entry
+  localparam int HOLDOFF = 6 + 2 * CHANNEL_STAGES;
+  localparam int HOLDOFF_BITS = $clog2(HOLDOFF + 1);
 
   typedef enum logic [1:0] {
     A_IDLE,
@@ -45,7 +49,7 @@ module sav_apply (
   logic [3:0]      pending;
   logic [3:0]      ready_seen;
   logic [3:0]      busy_seen;
-  logic [3:0][2:0] holdoff;
+  logic [3:0][HOLDOFF_BITS - 1:0] holdoff;
   logic [3:0]      free;
   logic [3:0]      send;
   logic [3:0]      pending_next;
@@ -71,16 +75,16 @@ module sav_apply (
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_pipe
-    assign free[p] = ready_seen[p] && holdoff[p] == 3'd0;
+    assign free[p] = ready_seen[p] && holdoff[p] == '0;
     assign send[p] = pending[p] && free[p];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         holdoff[p] <= '0;
       end else if (send[p]) begin
-        holdoff[p] <= HOLDOFF;
-      end else if (holdoff[p] != 3'd0) begin
-        holdoff[p] <= holdoff[p] - 3'd1;
+        holdoff[p] <= HOLDOFF_BITS'(HOLDOFF);
+      end else if (holdoff[p] != '0) begin
+        holdoff[p] <= holdoff[p] - 1'b1;
       end
     end
 
@@ -94,7 +98,7 @@ module sav_apply (
   assign pending_next = pending & ~send;
 
   // the next journal read is issued with the last upd_valid of an entry,
-  // so its data reach the bus at the edge where the partition samples the old entry
+  // so its data reach the bus at the edge where the first channel stage samples the old entry
   assign entries_left = read_index != journal_count;
   assign journal_read = phase == A_ENTRIES && entries_left && !read_pending && pending_next == 4'd0;
   assign journal_address = read_index[7:0];

@@ -36,6 +36,10 @@ module sav_top
   input  logic                            test_mode
 );
 
+  // register stages between the north strip and each partition, placed in the channel above it.
+  // repeated wire covers about 100 um in 65 ps, and the far partitions are 700 to 900 um away
+  localparam int CHANNEL_STAGES = 1;
+
   logic               clk_core_rst_n;
   logic               clk_axi_rst_n;
   logic               aclk_axi_rst_n;
@@ -94,6 +98,20 @@ module sav_top
   logic [PIPES - 1:0][8 * LANES - 1:0] cnt_index;
   logic                                unused_scan;
 
+  // channel signals, index 0 at the north strip and CHANNEL_STAGES at the partition
+  logic [PIPES - 1:0][CHANNEL_STAGES:0]                  channel_rst_n;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0][1:0]             channel_hdr_slot;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0]                  channel_upd_valid;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0]                  channel_upd_switch;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0][4:0]             channel_upd_target;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0][7:0]             channel_upd_row;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0][127:0]           channel_upd_data;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0]                  channel_upd_ready;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0]                  channel_upd_busy;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0]                  channel_upd_error;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0][LANES - 1:0]     channel_cnt_valid;
+  logic [PIPES - 1:0][CHANNEL_STAGES:0][8 * LANES - 1:0] channel_cnt_index;
+
   // resets
   sav_resets u_resets (
     .clk            (clk),
@@ -108,7 +126,9 @@ module sav_top
   );
 
   // header slots and initialization
-  sav_slot u_slot (
+  sav_slot #(
+    .CHANNEL_STAGES(CHANNEL_STAGES)
+  ) u_slot (
     .clk          (clk),
     .rst_n        (clk_core_rst_n),
     .hdr_slot     (hdr_slot),
@@ -204,7 +224,9 @@ module sav_top
   );
 
   // apply engine and update bus
-  sav_apply u_apply (
+  sav_apply #(
+    .CHANNEL_STAGES(CHANNEL_STAGES)
+  ) u_apply (
     .clk            (clk),
     .rst_n          (clk_core_rst_n),
     .test_mode      (test_mode),
@@ -246,25 +268,72 @@ module sav_top
     .read_value (counter_value)
   );
 
+  // channel stages
+  for (genvar p = 0; p < PIPES; p++) begin : g_channel
+    assign channel_rst_n[p][0] = pipe_rst_n[p];
+    assign channel_hdr_slot[p][0] = pipe_hdr_slot[p];
+    assign channel_upd_valid[p][0] = upd_valid[p];
+    assign channel_upd_switch[p][0] = upd_switch;
+    assign channel_upd_target[p][0] = upd_target;
+    assign channel_upd_row[p][0] = upd_row;
+    assign channel_upd_data[p][0] = upd_data[p];
+    assign upd_ready[p] = channel_upd_ready[p][0];
+    assign upd_busy[p] = channel_upd_busy[p][0];
+    assign upd_error[p] = channel_upd_error[p][0];
+    assign cnt_valid[p] = channel_cnt_valid[p][0];
+    assign cnt_index[p] = channel_cnt_index[p][0];
+
+    for (genvar s = 0; s < CHANNEL_STAGES; s++) begin : g_stage
+      sav_channel_stage u_stage (
+        .clk           (clk),
+        .test_mode     (test_mode),
+        .rst_n_in      (channel_rst_n[p][s]),
+        .rst_n_out     (channel_rst_n[p][s + 1]),
+        .hdr_slot_in   (channel_hdr_slot[p][s]),
+        .hdr_slot_out  (channel_hdr_slot[p][s + 1]),
+        .upd_valid_in  (channel_upd_valid[p][s]),
+        .upd_switch_in (channel_upd_switch[p][s]),
+        .upd_target_in (channel_upd_target[p][s]),
+        .upd_row_in    (channel_upd_row[p][s]),
+        .upd_data_in   (channel_upd_data[p][s]),
+        .upd_valid_out (channel_upd_valid[p][s + 1]),
+        .upd_switch_out(channel_upd_switch[p][s + 1]),
+        .upd_target_out(channel_upd_target[p][s + 1]),
+        .upd_row_out   (channel_upd_row[p][s + 1]),
+        .upd_data_out  (channel_upd_data[p][s + 1]),
+        .upd_ready_in  (channel_upd_ready[p][s + 1]),
+        .upd_busy_in   (channel_upd_busy[p][s + 1]),
+        .upd_error_in  (channel_upd_error[p][s + 1]),
+        .upd_ready_out (channel_upd_ready[p][s]),
+        .upd_busy_out  (channel_upd_busy[p][s]),
+        .upd_error_out (channel_upd_error[p][s]),
+        .cnt_valid_in  (channel_cnt_valid[p][s + 1]),
+        .cnt_index_in  (channel_cnt_index[p][s + 1]),
+        .cnt_valid_out (channel_cnt_valid[p][s]),
+        .cnt_index_out (channel_cnt_index[p][s])
+      );
+    end
+  end
+
   // partitions, north to south
   sav_pipe u_pipe0 (
     .clk       (clk),
-    .rst_n     (pipe_rst_n[0]),
+    .rst_n     (channel_rst_n[0][CHANNEL_STAGES]),
     .hdr_valid (hdr_valid[LANES * 0 +: LANES]),
     .hdr_key   (hdr_key[72 * LANES * 0 +: 72 * LANES]),
-    .hdr_slot  (pipe_hdr_slot[0]),
-    .upd_valid (upd_valid[0]),
-    .upd_switch(upd_switch),
-    .upd_target(upd_target),
-    .upd_row   (upd_row),
-    .upd_data  (upd_data[0]),
-    .upd_ready (upd_ready[0]),
-    .upd_busy  (upd_busy[0]),
-    .upd_error (upd_error[0]),
+    .hdr_slot  (channel_hdr_slot[0][CHANNEL_STAGES]),
+    .upd_valid (channel_upd_valid[0][CHANNEL_STAGES]),
+    .upd_switch(channel_upd_switch[0][CHANNEL_STAGES]),
+    .upd_target(channel_upd_target[0][CHANNEL_STAGES]),
+    .upd_row   (channel_upd_row[0][CHANNEL_STAGES]),
+    .upd_data  (channel_upd_data[0][CHANNEL_STAGES]),
+    .upd_ready (channel_upd_ready[0][CHANNEL_STAGES]),
+    .upd_busy  (channel_upd_busy[0][CHANNEL_STAGES]),
+    .upd_error (channel_upd_error[0][CHANNEL_STAGES]),
     .vrd_valid (vrd_valid[LANES * 0 +: LANES]),
     .vrd_data  (vrd_data[51 * LANES * 0 +: 51 * LANES]),
-    .cnt_valid (cnt_valid[0]),
-    .cnt_index (cnt_index[0]),
+    .cnt_valid (channel_cnt_valid[0][CHANNEL_STAGES]),
+    .cnt_index (channel_cnt_index[0][CHANNEL_STAGES]),
     .scan_in   (scan_in[SCAN_CHAINS * 0 +: SCAN_CHAINS]),
     .scan_out  (scan_out[SCAN_CHAINS * 0 +: SCAN_CHAINS]),
     .scan_en   (scan_en),
@@ -273,22 +342,22 @@ module sav_top
 
   sav_pipe u_pipe1 (
     .clk       (clk),
-    .rst_n     (pipe_rst_n[1]),
+    .rst_n     (channel_rst_n[1][CHANNEL_STAGES]),
     .hdr_valid (hdr_valid[LANES * 1 +: LANES]),
     .hdr_key   (hdr_key[72 * LANES * 1 +: 72 * LANES]),
-    .hdr_slot  (pipe_hdr_slot[1]),
-    .upd_valid (upd_valid[1]),
-    .upd_switch(upd_switch),
-    .upd_target(upd_target),
-    .upd_row   (upd_row),
-    .upd_data  (upd_data[1]),
-    .upd_ready (upd_ready[1]),
-    .upd_busy  (upd_busy[1]),
-    .upd_error (upd_error[1]),
+    .hdr_slot  (channel_hdr_slot[1][CHANNEL_STAGES]),
+    .upd_valid (channel_upd_valid[1][CHANNEL_STAGES]),
+    .upd_switch(channel_upd_switch[1][CHANNEL_STAGES]),
+    .upd_target(channel_upd_target[1][CHANNEL_STAGES]),
+    .upd_row   (channel_upd_row[1][CHANNEL_STAGES]),
+    .upd_data  (channel_upd_data[1][CHANNEL_STAGES]),
+    .upd_ready (channel_upd_ready[1][CHANNEL_STAGES]),
+    .upd_busy  (channel_upd_busy[1][CHANNEL_STAGES]),
+    .upd_error (channel_upd_error[1][CHANNEL_STAGES]),
     .vrd_valid (vrd_valid[LANES * 1 +: LANES]),
     .vrd_data  (vrd_data[51 * LANES * 1 +: 51 * LANES]),
-    .cnt_valid (cnt_valid[1]),
-    .cnt_index (cnt_index[1]),
+    .cnt_valid (channel_cnt_valid[1][CHANNEL_STAGES]),
+    .cnt_index (channel_cnt_index[1][CHANNEL_STAGES]),
     .scan_in   (scan_in[SCAN_CHAINS * 1 +: SCAN_CHAINS]),
     .scan_out  (scan_out[SCAN_CHAINS * 1 +: SCAN_CHAINS]),
     .scan_en   (scan_en),
@@ -297,22 +366,22 @@ module sav_top
 
   sav_pipe u_pipe2 (
     .clk       (clk),
-    .rst_n     (pipe_rst_n[2]),
+    .rst_n     (channel_rst_n[2][CHANNEL_STAGES]),
     .hdr_valid (hdr_valid[LANES * 2 +: LANES]),
     .hdr_key   (hdr_key[72 * LANES * 2 +: 72 * LANES]),
-    .hdr_slot  (pipe_hdr_slot[2]),
-    .upd_valid (upd_valid[2]),
-    .upd_switch(upd_switch),
-    .upd_target(upd_target),
-    .upd_row   (upd_row),
-    .upd_data  (upd_data[2]),
-    .upd_ready (upd_ready[2]),
-    .upd_busy  (upd_busy[2]),
-    .upd_error (upd_error[2]),
+    .hdr_slot  (channel_hdr_slot[2][CHANNEL_STAGES]),
+    .upd_valid (channel_upd_valid[2][CHANNEL_STAGES]),
+    .upd_switch(channel_upd_switch[2][CHANNEL_STAGES]),
+    .upd_target(channel_upd_target[2][CHANNEL_STAGES]),
+    .upd_row   (channel_upd_row[2][CHANNEL_STAGES]),
+    .upd_data  (channel_upd_data[2][CHANNEL_STAGES]),
+    .upd_ready (channel_upd_ready[2][CHANNEL_STAGES]),
+    .upd_busy  (channel_upd_busy[2][CHANNEL_STAGES]),
+    .upd_error (channel_upd_error[2][CHANNEL_STAGES]),
     .vrd_valid (vrd_valid[LANES * 2 +: LANES]),
     .vrd_data  (vrd_data[51 * LANES * 2 +: 51 * LANES]),
-    .cnt_valid (cnt_valid[2]),
-    .cnt_index (cnt_index[2]),
+    .cnt_valid (channel_cnt_valid[2][CHANNEL_STAGES]),
+    .cnt_index (channel_cnt_index[2][CHANNEL_STAGES]),
     .scan_in   (scan_in[SCAN_CHAINS * 2 +: SCAN_CHAINS]),
     .scan_out  (scan_out[SCAN_CHAINS * 2 +: SCAN_CHAINS]),
     .scan_en   (scan_en),
@@ -321,22 +390,22 @@ module sav_top
 
   sav_pipe u_pipe3 (
     .clk       (clk),
-    .rst_n     (pipe_rst_n[3]),
+    .rst_n     (channel_rst_n[3][CHANNEL_STAGES]),
     .hdr_valid (hdr_valid[LANES * 3 +: LANES]),
     .hdr_key   (hdr_key[72 * LANES * 3 +: 72 * LANES]),
-    .hdr_slot  (pipe_hdr_slot[3]),
-    .upd_valid (upd_valid[3]),
-    .upd_switch(upd_switch),
-    .upd_target(upd_target),
-    .upd_row   (upd_row),
-    .upd_data  (upd_data[3]),
-    .upd_ready (upd_ready[3]),
-    .upd_busy  (upd_busy[3]),
-    .upd_error (upd_error[3]),
+    .hdr_slot  (channel_hdr_slot[3][CHANNEL_STAGES]),
+    .upd_valid (channel_upd_valid[3][CHANNEL_STAGES]),
+    .upd_switch(channel_upd_switch[3][CHANNEL_STAGES]),
+    .upd_target(channel_upd_target[3][CHANNEL_STAGES]),
+    .upd_row   (channel_upd_row[3][CHANNEL_STAGES]),
+    .upd_data  (channel_upd_data[3][CHANNEL_STAGES]),
+    .upd_ready (channel_upd_ready[3][CHANNEL_STAGES]),
+    .upd_busy  (channel_upd_busy[3][CHANNEL_STAGES]),
+    .upd_error (channel_upd_error[3][CHANNEL_STAGES]),
     .vrd_valid (vrd_valid[LANES * 3 +: LANES]),
     .vrd_data  (vrd_data[51 * LANES * 3 +: 51 * LANES]),
-    .cnt_valid (cnt_valid[3]),
-    .cnt_index (cnt_index[3]),
+    .cnt_valid (channel_cnt_valid[3][CHANNEL_STAGES]),
+    .cnt_index (channel_cnt_index[3][CHANNEL_STAGES]),
     .scan_in   (scan_in[SCAN_CHAINS * 3 +: SCAN_CHAINS]),
     .scan_out  (scan_out[SCAN_CHAINS * 3 +: SCAN_CHAINS]),
     .scan_en   (scan_en),
