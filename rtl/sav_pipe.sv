@@ -177,7 +177,8 @@ module sav_pipe
 
   sav_route_pick u_route_pick (
     .clk         (clk),
-    .read_enable (lane_valid & lane_found),
+    .valid       (lane_valid),
+    .found       (lane_found),
     .index       (lane_index),
     .write_enable(result_write),
     .write_row   (write_row),

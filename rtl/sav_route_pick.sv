@@ -2,7 +2,8 @@ module sav_route_pick
   import sav_pkg::*;
 (
   input  logic                                    clk,
-  input  logic [LANES-1:0]                        read_enable,
+  input  logic [LANES-1:0]                        valid,
+  input  logic [LANES-1:0]                        found,
   input  logic [LANES-1:0][RESULT_INDEX_BITS-1:0] index,
   input  logic [3:0]                              write_enable,
   input  logic [7:0]                              write_row,
@@ -48,14 +49,14 @@ module sav_route_pick
     quotient = lane_quotient[0];
     remainder = lane_remainder[0];
     for (int l = 1; l < LANES; l++) begin
-      if (read_enable[l]) begin
+      if (valid[l]) begin
         quotient = lane_quotient[l];
         remainder = lane_remainder[l];
       end
     end
   end
 
-  assign read = |read_enable;
+  assign read = |(valid & found);
   assign bank = quotient[9:8];
 
   // result banks
