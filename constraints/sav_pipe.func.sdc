@@ -33,16 +33,17 @@ set_input_delay {*}$outside -max 310 [get_ports {hdr_valid[*] hdr_key[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {hdr_valid[*] hdr_key[*]}]
 
 # lane phase, west
-# a top register up to 1 mm away: 50 ps clock to output and 370 ps of repeated M6/M7 wire
-set_input_delay {*}$outside -max 420 [get_ports {hdr_slot[*]}]
+# the top's retiming stage sits in the channel just north of this partition: 50 ps clock to output and
+# up to 200 ps of repeated wire, which leaves the rest of the cycle to the logic behind the pins
+set_input_delay {*}$outside -max 250 [get_ports {hdr_slot[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {hdr_slot[*]}]
 
 # update bus and reset, north
-# the apply engine and reset register of the top are up to 1 mm away, as for hdr_slot
-set_input_delay {*}$outside -max 420 [get_ports {rst_n upd_valid upd_switch upd_target[*] upd_row[*] upd_data[*]}]
+# the update bus and the reset come from the same retiming stage, as for hdr_slot
+set_input_delay {*}$outside -max 250 [get_ports {rst_n upd_valid upd_switch upd_target[*] upd_row[*] upd_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n upd_valid upd_switch upd_target[*] upd_row[*] upd_data[*]}]
-# 370 ps of wire back to the apply engine and 30 ps of setup there
-set_output_delay {*}$outside -max 400 [get_ports {upd_ready upd_busy upd_error}]
+# up to 200 ps of wire back to the retiming stage and 50 ps for its setup and clock arrival
+set_output_delay {*}$outside -max 250 [get_ports {upd_ready upd_busy upd_error}]
 set_output_delay {*}$outside -min 0 [get_ports {upd_ready upd_busy upd_error}]
 
 # verdicts, east
@@ -51,8 +52,8 @@ set_output_delay {*}$outside -max 350 [get_ports {vrd_valid[*] vrd_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {vrd_valid[*] vrd_data[*]}]
 
 # count events, east
-# the counters sit in the top's north strip, up to 1 mm away, as for the update outputs
-set_output_delay {*}$outside -max 400 [get_ports {cnt_valid[*] cnt_index[*]}]
+# the count events go to the same retiming stage, as for the update outputs
+set_output_delay {*}$outside -max 250 [get_ports {cnt_valid[*] cnt_index[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cnt_valid[*] cnt_index[*]}]
 
 # scan outputs, south

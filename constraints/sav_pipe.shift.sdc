@@ -36,11 +36,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # the budgets of mode func, which the shift cycle meets with room
 set_input_delay {*}$outside -max 310 [get_ports {hdr_valid[*] hdr_key[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {hdr_valid[*] hdr_key[*]}]
-set_input_delay {*}$outside -max 420 [get_ports {hdr_slot[*] rst_n upd_valid upd_switch upd_target[*] upd_row[*] upd_data[*]}]
+set_input_delay {*}$outside -max 250 [get_ports {hdr_slot[*] rst_n upd_valid upd_switch upd_target[*] upd_row[*] upd_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {hdr_slot[*] rst_n upd_valid upd_switch upd_target[*] upd_row[*] upd_data[*]}]
 
 # functional outputs
 set_output_delay {*}$outside -max 350 [get_ports {vrd_valid[*] vrd_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {vrd_valid[*] vrd_data[*]}]
-set_output_delay {*}$outside -max 400 [get_ports {upd_ready upd_busy upd_error cnt_valid[*] cnt_index[*]}]
+set_output_delay {*}$outside -max 250 [get_ports {upd_ready upd_busy upd_error cnt_valid[*] cnt_index[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {upd_ready upd_busy upd_error cnt_valid[*] cnt_index[*]}]

@@ -463,5 +463,7 @@ The partition takes an entry at an edge with ``upd_valid`` and ``upd_ready`` hig
 (an action write is complete once it is in the overlay). ``upd_busy`` rises at the edge that
 takes a switch and falls when both lanes have switched and the overlay has drained. The top sends
 no entry while ``upd_ready`` is low and waits 4 cycles after each entry before it samples
-``upd_ready`` or ``upd_busy`` again. After ``rst_n`` is sampled high, the partition zeroes its
-action table within 260 cycles.
+``upd_ready`` or ``upd_busy`` again. An action write or a switch that
+follows a switch waits with ``upd_ready`` low until 32 cycles after ``upd_busy`` fell, because
+lookups sampled while the overlay drained still read it until then. After ``rst_n`` is sampled
+high, the partition zeroes its action table within 260 cycles.

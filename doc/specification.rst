@@ -787,9 +787,11 @@ delay and the setup uncertainty.
      -
 
 The partition's budgets add the top's own path to the top's budget. Where the other end is a top
-register, the budget allows for a register up to 1 mm away, with about 50 ps clock to output and
-370 ps of repeated M6 and M7 wire (estimate). That covers the longest route, about 900 um to
-``u_pipe3``, without retiming.
+register, that register is one of the retiming stages that the top places in the channel just north
+of each partition. Repeated M6 and M7 wire at the top reached about 65 ps per 100 um (run r01), so a
+register in the north strip could not reach ``u_pipe3``, about 900 um away, within the cycle. The
+stage sits within about 200 um of every update, reset, ``hdr_slot`` and count pin, which gives about
+50 ps clock to output and up to 200 ps of wire (estimate).
 
 .. list-table::
    :header-rows: 1
@@ -808,22 +810,23 @@ register, the budget allows for a register up to 1 mm away, with about 50 ps clo
      - the top's 320 ps, its port buffer and 5 um of wire (30 ps, estimate)
    * - ``hdr_slot``, ``rst_n``, ``upd_valid``, ``upd_switch``, ``upd_target``, ``upd_row``,
        ``upd_data`` in
-     - 420
-     - 269
-     - a top register up to 1 mm away, 50 + 370 ps (estimate)
+     - 250
+     - 439
+     - the retiming stage in the channel, 50 + 200 ps (estimate)
    * - ``upd_ready``, ``upd_busy``, ``upd_error``, ``cnt_valid``, ``cnt_index`` out
-     - 400
-     - 289
-     - 370 ps of wire back to the top and 30 ps of setup there (estimate)
+     - 250
+     - 439
+     - 200 ps of wire back to the retiming stage and 50 ps for its setup (estimate)
    * - ``scan_in``, ``scan_out`` in mode ``shift``
      - 4,000
      - about 6,000
      - as at the top
 
-Every minimum delay is 0, so hold is met at each level without credit from the other. If the top
-retimes the update bus, the interface's wait of four cycles after each entry allows at most one
-register each way. Count events may be retimed as long as they enter the forwarding compare within four
-cycles of the verdict.
+Every minimum delay is 0, so hold is met at each level without credit from the other. The retiming
+stage adds one cycle each way on the update bus, so the apply engine waits eight cycles after each
+entry, which is the partition's four cycles plus the round trip through the stage. Count events
+enter the forwarding compare two cycles after the verdict, within the eight cycles that the
+interface allows before an AR handshake.
 
 Targets
 -------

@@ -38,7 +38,7 @@ load_ff = 2
 # port budgets, derived from the top's in the specification
 [[timing.port]]
 name = "hdr_slot*"
-input_ns = [0.0, 0.42]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "hdr_*"
@@ -46,23 +46,23 @@ input_ns = [0.0, 0.31]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.42]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "upd_ready"
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "upd_busy"
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "upd_error"
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "upd_*"
-input_ns = [0.0, 0.42]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "vrd_*"
@@ -70,7 +70,7 @@ output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "cnt_*"
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "scan_out*"
