@@ -61,7 +61,7 @@ set_max_delay -ignore_clock_latency 709 -from [get_ports {rst_n s_axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
 
 # scan outputs, south
-# in mode func scan_out only carries the last flop of each chain. the chains of pipe 0 cross the die to
-# reach the south edge, so the pins get no external budget
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+# in mode func scan_out is held low by its scan_en gate. the chains of pipe 0 cross the die to reach the
+# south edge, so the pins get only a token external budget of 10 ps
+set_output_delay {*}$core -max 10 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -65,6 +65,11 @@ foreach clock [dict keys $groups] {
     }
 }
 
+set scan_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set core_left [[$block getCoreArea] xMin]
+set core_bottom [[$block getCoreArea] yMin]
+
 set lengths {}
 dict for {clock chains} $scan_groups {
     if {![dict exists $groups $clock]} {
@@ -112,7 +117,17 @@ dict for {clock chains} $scan_groups {
                 odb::dbNet_destroy $tied
             }
         }
-        $scan_out connect $source
+        # scan_out is gated by scan_en, so that in mode func it stays low instead of showing the last flop
+        # of the chain, which is a datapath register without reset and unknown until it is loaded
+        set gate [odb::dbInst_create $block $scan_gate_master "scan_out_gate_$chain"]
+        set pin_box [$scan_out getBBox]
+        $gate setLocation [expr {max([$pin_box xMin], $core_left)}] [expr {max([$pin_box yMin], $core_bottom)}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm A] connect $source
+        [$gate findITerm B] connect $scan_enable
+        set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+        [$gate findITerm Y] connect $gated
+        $scan_out connect $gated
         lappend lengths "$chain:[llength $order]"
     }
 }

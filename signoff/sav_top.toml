@@ -78,7 +78,7 @@ output_ns = [0.0, 0.64]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "scan_out*"
