@@ -15,10 +15,11 @@ module sav_bucket_pick
   input  logic [3:0]                           write_enable,
   input  logic [7:0]                           write_row,
   input  logic [127:0]                         write_data,
-  output logic                                 found,
-  output logic [3:0]                           nibble,
-  output logic [3:0]                           level,
-  output logic [ENTRIES*ENTRY_BITS-1:0]        bucket
+  output logic                                 read_found,
+  output logic                                 read_pair,
+  output logic [1:0][3:0]                      read_nibble,
+  output logic [1:0][3:0]                      read_level,
+  output logic [1:0][ENTRIES*ENTRY_BITS-1:0]   pair_bucket
 );
 
   logic [3:0]                           deepest;
@@ -30,16 +31,7 @@ module sav_bucket_pick
   logic [BUCKET_INDEX_BITS-1:0]         index;
   logic [3:0]                           index_nibble;
   logic [3:0]                           index_level;
-  logic                                 read_pair;
-  logic                                 read_found;
-  logic [3:0]                           read_nibble;
-  logic [3:0]                           read_level;
   logic [3:0][127:0]                    sram_data;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the top 11 bits of a bucket hold no entry
-  logic [255:0]                         pair_data;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // deepest roa level within the route length, clamped at depth 44
   assign deepest = (length[5:2] > 4'(LEVELS - 1)) ? 4'(LEVELS - 1) : length[5:2];
@@ -97,18 +89,22 @@ module sav_bucket_pick
   always_ff @(posedge clk) begin
     read_pair <= index[8];
     read_found <= select_valid;
-    read_nibble <= index_nibble;
-    read_level <= index_level;
   end
 
-  // bucket register
-  assign pair_data = read_pair ? {sram_data[3], sram_data[2]} : {sram_data[1], sram_data[0]};
+  // bucket of each pair, unregistered, with its own copy of the key nibble and level
+  for (genvar p = 0; p < 2; p++) begin : bucket
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the top 11 bits of a bucket hold no entry
+    logic [255:0] data;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
-    found <= read_found;
-    nibble <= read_nibble;
-    level <= read_level;
-    bucket <= pair_data[ENTRIES*ENTRY_BITS-1:0];
+    assign data = {sram_data[2 * p + 1], sram_data[2 * p]};
+    assign pair_bucket[p] = data[ENTRIES*ENTRY_BITS-1:0];
+
+    always_ff @(posedge clk) begin
+      read_nibble[p] <= index_nibble;
+      read_level[p] <= index_level;
+    end
   end
 
 endmodule

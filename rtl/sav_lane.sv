@@ -14,10 +14,11 @@ module sav_lane
   input  logic [3:0]                           root_load,
   input  logic [39:0]                          root_data,
   input  logic [LEVELS-1:0]                    write_request,
-  input  logic [7:0]                           write_row,
-  input  logic [127:0]                         write_data,
+  input  logic [1:0][7:0]                      write_row,
+  input  logic [1:0][127:0]                    write_data,
   output logic                                 written,
   output logic                                 tail_valid,
+  output logic                                 tail_pick,
   output logic                                 tail_overlay,
   output logic [TAG_BITS-1:0]                  tail_tag,
   output logic [PEER_BITS-1:0]                 tail_peer,
@@ -47,6 +48,15 @@ module sav_lane
       occupied <= '0;
     end else begin
       occupied <= {occupied[TAIL_EDGE-1:0], accept};
+    end
+  end
+
+  // a copy of the tail bit picks the lane for the result address alone, away from the tail merge
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tail_pick <= 1'b0;
+    end else begin
+      tail_pick <= occupied[TAIL_EDGE-1];
     end
   end
 
@@ -168,6 +178,8 @@ module sav_lane
   assign read_pointer[0] = occupied[0] ? route_root_pointer : roa_root_pointer;
 
   for (genvar k = 0; k < LEVELS; k++) begin : level
+    localparam int HALF = (2 * k) / LEVELS;
+
     if (k > 0) begin : chain
       assign read_enable[k] = next_enable[k-1];
       assign read_pointer[k] = next_pointer[k-1];
@@ -185,8 +197,8 @@ module sav_lane
       .read_pointer(read_pointer[k]),
       .nibble      (key[k].address[ADDRESS_BITS-1-4*k -: 4]),
       .write_enable(level_write[k]),
-      .write_row   (write_row),
-      .write_data  (write_data),
+      .write_row   (write_row[HALF]),
+      .write_data  (write_data[HALF]),
       .node_valid  (node_valid[k]),
       .next_enable (next_enable[k]),
       .next_pointer(next_pointer[k]),

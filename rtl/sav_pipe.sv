@@ -52,8 +52,8 @@ module sav_pipe
   logic                          init_done;
   logic [3:0]                    root_load;
   logic [39:0]                   root_data;
-  logic [7:0]                    write_row;
-  logic [127:0]                  write_data;
+  logic [1:0][7:0]               write_row;
+  logic [1:0][127:0]             write_data;
 
   sav_pipe_update u_update (
     .clk            (clk),
@@ -87,6 +87,7 @@ module sav_pipe
   // lanes
   logic [LANES-1:0]                          phase_error;
   logic [LANES-1:0]                          lane_valid;
+  logic [LANES-1:0]                          lane_pick;
   logic [LANES-1:0]                          lane_overlay;
   logic [LANES-1:0][TAG_BITS-1:0]            lane_tag;
   logic [LANES-1:0][PEER_BITS-1:0]           lane_peer;
@@ -115,6 +116,7 @@ module sav_pipe
       .write_data     (write_data),
       .written        (level_written[l]),
       .tail_valid     (lane_valid[l]),
+      .tail_pick      (lane_pick[l]),
       .tail_overlay   (lane_overlay[l]),
       .tail_tag       (lane_tag[l]),
       .tail_peer      (lane_peer[l]),
@@ -177,12 +179,12 @@ module sav_pipe
 
   sav_route_pick u_route_pick (
     .clk         (clk),
-    .valid       (lane_valid),
+    .valid       (lane_pick),
     .found       (lane_found),
     .index       (lane_index),
     .write_enable(result_write),
-    .write_row   (write_row),
-    .write_data  (write_data),
+    .write_row   (write_row[1]),
+    .write_data  (write_data[1]),
     .length      (route_length),
     .origin      (route_origin)
   );
@@ -218,10 +220,11 @@ module sav_pipe
   end
 
   // roa bucket
-  logic                          bucket_found;
-  logic [3:0]                    bucket_nibble;
-  logic [3:0]                    bucket_level;
-  logic [ENTRIES*ENTRY_BITS-1:0] bucket;
+  logic                               bucket_found;
+  logic                               bucket_pair;
+  logic [1:0][3:0]                    bucket_nibble;
+  logic [1:0][3:0]                    bucket_level;
+  logic [1:0][ENTRIES*ENTRY_BITS-1:0] bucket;
 
   sav_bucket_pick u_bucket_pick (
     .clk         (clk),
@@ -233,12 +236,13 @@ module sav_pipe
     .address     (tail_address[27]),
     .reading     (bucket_reading),
     .write_enable(bucket_write),
-    .write_row   (write_row),
-    .write_data  (write_data),
-    .found       (bucket_found),
-    .nibble      (bucket_nibble),
-    .level       (bucket_level),
-    .bucket      (bucket)
+    .write_row   (write_row[1]),
+    .write_data  (write_data[1]),
+    .read_found  (bucket_found),
+    .read_pair   (bucket_pair),
+    .read_nibble (bucket_nibble),
+    .read_level  (bucket_level),
+    .pair_bucket (bucket)
   );
 
   // tail stages 28 to 32
@@ -247,8 +251,8 @@ module sav_pipe
   logic [31:28]                 late_overlay;
   logic [32:28][TAG_BITS-1:0]   late_tag;
   logic [32:28][PEER_BITS-1:0]  late_peer;
-  logic [30:28][5:0]            late_length;
-  logic [30:28][AS_BITS-1:0]    late_origin;
+  logic [5:0]                   late_length;
+  logic [AS_BITS-1:0]           late_origin;
   logic [1:0]                   state;
   logic [1:0]                   late_state;
 
@@ -265,21 +269,22 @@ module sav_pipe
     late_overlay <= {late_overlay[30:28], tail_overlay[27]};
     late_tag <= {late_tag[31:28], tail_tag[27]};
     late_peer <= {late_peer[31:28], tail_peer[27]};
-    late_length <= {late_length[29:28], route_length};
-    late_origin <= {late_origin[29:28], route_origin};
+    late_length <= route_length;
+    late_origin <= route_origin;
     late_state <= state;
   end
 
-  // validation state at edge 31
+  // entry compares at edge 30, validation state at edge 31
   sav_state u_state (
-    .clk   (clk),
-    .found (bucket_found),
-    .length(late_length[30]),
-    .origin(late_origin[30]),
-    .nibble(bucket_nibble),
-    .depth ({bucket_level, 2'b00}),
-    .bucket(bucket),
-    .state (state)
+    .clk        (clk),
+    .read_found (bucket_found),
+    .read_pair  (bucket_pair),
+    .length     (late_length),
+    .origin     (late_origin),
+    .nibble     (bucket_nibble),
+    .level      (bucket_level),
+    .pair_bucket(bucket),
+    .state      (state)
   );
 
   // action
@@ -293,8 +298,8 @@ module sav_pipe
     .use_overlay  (late_overlay[31]),
     .read_row     ({late_peer[31], state}),
     .overlay_write(overlay_write),
-    .write_row    (write_row),
-    .write_data   (write_data[31:0]),
+    .write_row    (write_row[1]),
+    .write_data   (write_data[1][31:0]),
     .drain_enable (drain_enable),
     .overlay_room (overlay_room),
     .overlay_empty(overlay_empty),

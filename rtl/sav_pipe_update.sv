@@ -25,8 +25,8 @@ module sav_pipe_update
   output logic                              drain_enable,
   output logic [3:0]                        root_load,
   output logic [39:0]                       root_data,
-  output logic [7:0]                        write_row,
-  output logic [127:0]                      write_data
+  output logic [1:0][7:0]                   write_row,
+  output logic [1:0][127:0]                 write_data
 );
 
   typedef enum logic [1:0] {
@@ -72,11 +72,13 @@ module sav_pipe_update
     .gated_clk  (entry_clk)
   );
 
+  // the row and data go to 32 srams across the whole partition, so the west half and the east
+  // half take them from copies of their own
   always_ff @(posedge entry_clk) begin
     entry_switch <= upd_switch;
     entry_target <= upd_target;
-    write_row <= upd_row;
-    write_data <= upd_data;
+    write_row <= {2{upd_row}};
+    write_data <= {2{upd_data}};
   end
 
   // entry kind
@@ -126,8 +128,8 @@ module sav_pipe_update
   end
 
   // root switch
-  assign root_load = {4{switch_now}} & write_data[43:40];
-  assign root_data = write_data[39:0];
+  assign root_load = {4{switch_now}} & write_data[0][43:40];
+  assign root_data = write_data[0][39:0];
 
   // overlay sequence
   always_comb begin

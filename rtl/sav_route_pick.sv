@@ -18,15 +18,9 @@ module sav_route_pick
   logic [9:0]            quotient;
   logic [1:0]            remainder;
   logic [1:0]            bank;
-  logic [1:0]            read_bank;
-  logic [1:0]            read_slot;
+  logic                  read_pair;
+  logic                  result_pair;
   logic [3:0][127:0]     bank_data;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the top two bits of a row and bits 41 to 38 of a result are zero by format
-  logic [127:0]          row_data;
-  logic [41:0]           result;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // three results a row, a divider for each lane keeps the lane choice off the divide
   for (genvar l = 0; l < LANES; l++) begin : lane
@@ -77,25 +71,49 @@ module sav_route_pick
     );
   end
 
+  // slot selection at the read pins of each pair
+  // a pair's two banks face each other across one pin channel, while the two pairs can only meet
+  // through the spine, so each pair registers its own result and the pair is chosen a cycle later
+  for (genvar p = 0; p < 2; p++) begin : pair
+    logic               read_bank;
+    logic [1:0]         read_slot;
+    logic [5:0]         result_length;
+    logic [AS_BITS-1:0] result_origin;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the top two bits of a row and bits 41 to 38 of a result are zero by format
+    logic [127:0]       row_data;
+    logic [41:0]        result;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk) begin
+      read_bank <= bank[0];
+      read_slot <= remainder;
+    end
+
+    assign row_data = read_bank ? bank_data[2 * p + 1] : bank_data[2 * p];
+
+    always_comb begin
+      case (read_slot)
+        2'd0: result = row_data[41:0];
+        2'd1: result = row_data[83:42];
+        default: result = row_data[125:84];
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      result_length <= result[37:32];
+      result_origin <= result[31:0];
+    end
+  end
+
+  // pair choice beside the spine
   always_ff @(posedge clk) begin
-    read_bank <= bank;
-    read_slot <= remainder;
+    read_pair <= bank[1];
+    result_pair <= read_pair;
   end
 
-  // length and origin of the selected slot
-  assign row_data = bank_data[read_bank];
-
-  always_comb begin
-    case (read_slot)
-      2'd0: result = row_data[41:0];
-      2'd1: result = row_data[83:42];
-      default: result = row_data[125:84];
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    length <= result[37:32];
-    origin <= result[31:0];
-  end
+  assign length = result_pair ? pair[1].result_length : pair[0].result_length;
+  assign origin = result_pair ? pair[1].result_origin : pair[0].result_origin;
 
 endmodule
