@@ -177,15 +177,17 @@ edge 0.
    * - 26
      - route result address latched (bank and row from the index)
    * - 27
-     - result row registered
+     - slot selected at each result pair's read pins, length and origin registered per pair
    * - 28
-     - route length and origin selected from the row
+     - the pair chosen, route length and origin registered
    * - 29
-     - bucket address latched (the length picks the ROA level)
+     - bucket address latched (the length picks the ROA level), length and origin copied to each
+       bucket pair
    * - 30
-     - bucket registered
+     - five entries compared at each bucket pair's read pins, per-entry covers, origin-match and
+       length-fit registered
    * - 31
-     - state registered after the compare
+     - the pair chosen and the state registered
    * - 32
      - action address ``{peer, state}`` latched
    * - 33
@@ -481,8 +483,10 @@ their west edge in R0, with the address and clock pins at the north end.
      - east, toward the verdict registers
      - north
 
-The compare and state logic sits in the spine between the bucket pairs and the action SRAM, in a
-compact region with free area, spare gates and spare flops for the ECO. The overlay, the verdict
+Each bucket pair's five entry compares sit at its read pins in the south pin channels, because no
+layer crosses an SRAM sideways and a merge of both pairs' data would run through the spine and
+back. Their per-entry flags meet the state logic in the spine between the bucket pairs and the
+action SRAM, in a compact region with free area, spare gates and spare flops for the ECO. The overlay, the verdict
 registers and the count event registers sit at the east end. Header pins are on the west edge and
 verdict and count pins on the east edge, lane 0 above lane 1. The update pins are at the west end
 of the north edge, ``clk`` and ``rst_n`` at the middle of the north edge, and scan on the south
@@ -531,8 +535,11 @@ ECO provisions
 
 The ECO adds the invalid-length state (3) for a ROA that matches the origin AS but whose maximum
 length is shorter than the route. It changes only the compare and state logic of the partition.
-The per-entry origin-match and length signals are kept as named nets through synthesis, so that
-the ECO reuses them and synthesis cannot merge the five AS compares into one tree. The top,
+The per-entry covers, origin-match and length-fit flags of both bucket pairs are registered at
+edge 30 in ``u_state`` (``pair_covers``, ``pair_origin_match`` and the length-fit flags of each
+pair), fed by ten ``sav_roa_entry`` instances that synthesis keeps as hierarchy, so that the ECO
+reuses them and synthesis cannot merge the five AS compares into one tree. The new
+state then needs only the state logic between those flags and the action address. The top,
 partition outline, pins, SRAM placement and clock tree are frozen. At most 150 cells per partition
 may be added or moved, and new flops join existing clock leaves and scan chains.
 
