@@ -161,7 +161,9 @@ def child_pointer(word, key_nibble):
     return (base + popcount(child & ((1 << key_nibble) - 1))) & 0x1FF
 
 
-def walk(memory, root, address):
+# skew (level, offset) moves the child pointer taken at that level, to ask whether a table can
+# tell a wrong child index from the right one
+def walk(memory, root, address, skew=None):
     valid, pointer = root
     reached = []
     if not valid:
@@ -174,18 +176,23 @@ def walk(memory, root, address):
         pointer = child_pointer(word, nibble(address, level))
         if pointer is None:
             break
+        if skew is not None and skew[0] == level:
+            pointer = (pointer + skew[1]) & 0x1FF
     return reached
 
 
-def route_lookup(memory, root, address):
+# result_skew (level, offset) moves the result index that a match at that level gives
+def route_lookup(memory, root, address, skew=None, result_skew=None):
     best = None
-    for level, word in walk(memory, root, address):
+    for level, word in walk(memory, root, address, skew):
         bitmap, depth, base = route_node_fields(word, level)
         key_nibble = nibble(address, level)
         for j in range(depth, -1, -1):
             bit = (1 << j) - 1 + (key_nibble >> (4 - j))
             if (bitmap >> bit) & 1:
                 best = (base + popcount(bitmap & ((1 << bit) - 1))) & 0xFFF
+                if result_skew is not None and result_skew[0] == level:
+                    best = (best + result_skew[1]) & 0xFFF
                 break
     if best is None:
         return None
@@ -205,9 +212,9 @@ def entry_fields(bucket, entry):
     }
 
 
-def roa_state(memory, root, address, length, origin):
+def roa_state(memory, root, address, length, origin, skew=None):
     chosen = None
-    for level, word in walk(memory, root, address):
+    for level, word in walk(memory, root, address, skew):
         if 4 * level <= min(length, 44):
             chosen = (level, roa_bucket_field(word, level))
     if chosen is None:
@@ -232,14 +239,15 @@ def roa_state(memory, root, address, length, origin):
     return INVALID if covered else NOT_FOUND
 
 
-def lookup_state(memory, family, address, route_roots=None, roa_roots=None):
+def lookup_state(memory, family, address, route_roots=None, roa_roots=None, route_skew=None, roa_skew=None,
+                 result_skew=None):
     route_root = (route_roots or memory.roots)[2 * family]
     roa_root = (roa_roots or memory.roots)[2 * family + 1]
-    result = route_lookup(memory, route_root, address)
+    result = route_lookup(memory, route_root, address, route_skew, result_skew)
     if result is None:
         return NOT_FOUND
     length, origin = result
-    return roa_state(memory, roa_root, address, length, origin)
+    return roa_state(memory, roa_root, address, length, origin, roa_skew)
 
 
 # abstract tries

@@ -214,3 +214,147 @@ def random_keys(rng, sets, peers, count):
             address &= ~0xFFFF
         keys.append(pack_key(0, rng.choice(peers), family, address & ((1 << 48) - 1)))
     return keys
+
+
+# child decode tables
+
+# the path goes on through a nibble with its top bit set, and that child holds no route or roa of
+# its own, so that no entry of one level covers the dense node below it
+CHAIN = [8 + (5 * k) % 8 for k in range(12)]
+
+# each child keeps its route and roa under the 3-bit tail TAIL[n] of the next nibble, so a walk
+# that takes a sibling misses the key. Siblings share a tail only when 5, 7 or 9 apart.
+TAIL = [0, 1, 2, 3, 4, 0, 1, 2, 5, 6, 7, 4, 3, 5, 6, 7]
+
+
+def siblings(rank, count):
+    return [o for o in (-1, 1) if 0 <= rank + o < count]
+
+
+def matched(bits, n):
+    for j in range(3, -1, -1):
+        bit = (1 << j) - 1 + (n >> (4 - j))
+        if bit in bits:
+            return bit
+    return None
+
+
+def nibble_address(nibbles):
+    address = 0
+    for i, n in enumerate(nibbles):
+        address |= n << (44 - 4 * i)
+    return address
+
+
+def top_length(family):
+    return 48 if family == V6 else 32
+
+
+def dense_origin(family, level, n):
+    return 4200000000 + 10000 * family + 100 * level + n
+
+
+def dense(rng, family, first, last):
+    routes, roas, keys = [], [], []
+    path = CHAIN[:first]
+    for level in range(first, last + 1):
+        length = 4 * level + 7
+        chained = CHAIN[level] if level < last else None
+        if length <= top_length(family):
+            for n in range(16):
+                if n == chained:
+                    continue
+                origin = dense_origin(family, level, n)
+                address = nibble_address(path + [n, TAIL[n] << 1])
+                routes.append(Route(family, address, length, origin))
+                roas.append(Roa(family, address, length, length, origin))
+        else:
+            # an ipv4 /32 child can hold no roa, so its route origins alternate instead
+            even, odd = dense_origin(family, level, 0), dense_origin(family, level, 1)
+            for half in (0, 8):
+                roas.append(Roa(family, nibble_address(path + [half]), 4 * level + 1, 32, even))
+            for n in range(16):
+                routes.append(Route(family, nibble_address(path + [n]), 4 * level + 4, odd if n % 2 else even))
+        for n in range(16):
+            if n == chained:
+                below = [t for t in range(16) if t != CHAIN[level + 1] or level + 1 == last]
+                tails = [[n, t, (TAIL[t] << 1) | r] for t in rng.sample(below, len(below)) for r in (0, 1)]
+            else:
+                tails = [[n, (TAIL[n] << 1) | r, t] for r in rng.sample((0, 1), 2) for t in rng.sample(range(16), 16)]
+            keys.append((family, level, n, "dense", path, tails, siblings(n, 16)))
+        path = path + [CHAIN[level]]
+    return (sorted(routes), sorted(roas)), keys
+
+
+# two chains of every-other children below a root of one parity, with origins alternating by
+# rank under a single /0 roa, so a child off by one flips valid and invalid
+def sparse(rng, family, root_parity):
+    routes, keys = [], []
+    valid, invalid = 4210000000 + family, 4210000100 + family
+    last = 10 if family == V6 else 7
+    nodes = [([], root_parity)]
+    for level in range(last + 1):
+        following = []
+        for path, parity in nodes:
+            children = list(range(parity, 16, 2))
+            for rank, n in enumerate(children):
+                routes.append(Route(family, nibble_address(path + [n]), 4 * level + 4, invalid if rank % 2 else valid))
+            if level == 0:
+                chosen = [(children[3], 0), (children[5], 1)]
+            else:
+                chosen = [(children[(level + 2 * parity) % 8], parity)]
+            for n in range(16):
+                below = [p for c, p in chosen if c == n] if level < last else []
+                tails = [t for t in range(16) if not below or t % 2 != below[0]]
+                kind = "sparse" if n % 2 == parity else "absent"
+                offsets = siblings(n // 2, 8) if kind == "sparse" else []
+                keys.append((family, level, n, kind, path, [[n, t] for t in rng.sample(tails, len(tails))], offsets))
+            following += [(path + [c], p) for c, p in chosen]
+        nodes = following
+    roas = [Roa(family, 0, 0, 48, valid)]
+    return (sorted(routes), roas), keys
+
+
+def decode_address(rng, family, nibbles):
+    nibbles = nibbles[:12]
+    address = nibble_address(nibbles) | (rng.getrandbits(48) & ((1 << (48 - 4 * len(nibbles))) - 1))
+    return address & ~0xFFFF if family == V4 else address
+
+
+# internal bitmaps for the result index, each on a chain of its own below the root. Keys that stop
+# at a node match every set bit of it in turn while other bits are set below and above, and the
+# origins alternate by result rank under one /0 roa.
+INTERNAL = [
+    [0, 1, 2, 3, 4, 5, 6, 8, 10, 12, 14],
+    [0, 1, 2, 3, 4, 5, 6, 7, 9, 11, 13],
+    [0, 1, 2, 8, 14],
+    [0, 8, 11],
+]
+
+
+def internal(rng, family):
+    routes, keys = [], []
+    valid, invalid = 4220000000 + family, 4220000100 + family
+    last = 10 if family == V6 else 7
+    onward = [3, 6, 9, 12]
+    nodes = [([], 0)]
+    for level in range(last + 1):
+        following = []
+        for path, pattern in nodes:
+            bits = INTERNAL[pattern]
+            for rank, bit in enumerate(bits):
+                j = (bit + 1).bit_length() - 1
+                v = bit + 1 - (1 << j)
+                address = nibble_address(path) | (v << (48 - 4 * level - j)) if j else nibble_address(path)
+                routes.append(Route(family, address, 4 * level + j, invalid if rank % 2 else valid))
+            chosen = [(onward[p], p) for p in range(len(INTERNAL))] if level == 0 else [(onward[pattern], pattern)]
+            for n in range(16):
+                if level < last and n in [c for c, _ in chosen]:
+                    continue
+                rank = bits.index(matched(bits, n))
+                tails = [[n, t] for t in rng.sample(range(16), 4)]
+                keys.append((family, level, n, "internal", path, tails, siblings(rank, len(bits))))
+            if level < last:
+                following += [(path + [c], p) for c, p in chosen]
+        nodes = following
+    return (sorted(routes), [Roa(family, 0, 0, 48, valid)]), keys

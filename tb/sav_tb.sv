@@ -9,10 +9,10 @@ module sav_tb;
   localparam int LATENCY = 34;
   localparam int LATE_GRACE = 8;
   localparam int RING = 64;
-  localparam int MAX_OPS = 4096;
-  localparam int MAX_HEADERS = 1024;
+  localparam int MAX_OPS = 16384;
+  localparam int MAX_HEADERS = 4096;
   localparam int MAX_ACTIONS = 4096;
-  localparam int VERSIONS = 8;
+  localparam int VERSIONS = 16;
   localparam int LOG_SIZE = 8192;
   localparam int AXI_TIMEOUT = 6000;
   localparam int DONE_TIMEOUT = 200000;
@@ -117,7 +117,7 @@ module sav_tb;
 
   // case files
   logic [127:0] script [0:MAX_OPS-1];
-  logic [135:0] headers [0:MAX_HEADERS-1];
+  logic [72+2*PIPES*VERSIONS-1:0] headers [0:MAX_HEADERS-1];
   logic [51:0] action_list [0:MAX_ACTIONS-1];
   logic [31:0] action_table [0:VERSIONS-1][0:PIPES-1][0:255];
 
@@ -465,8 +465,8 @@ module sav_tb;
       end
       accepting = (s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1) ||
                   (s_axi_arvalid && s_axi_arready === 1'b1);
-      if (accepting && s_axi_aresetn && cycle < axi_rise_cycle + 6) begin
-        fail("axi transfer accepted before the fourth s_axi_aclk edge after s_axi_aresetn rose");
+      if (accepting && s_axi_aresetn && cycle < axi_rise_cycle + 8) begin
+        fail("axi transfer accepted before the fifth s_axi_aclk edge after s_axi_aresetn rose");
       end
       if (accepting && core_window && upcoming >= core_fall_edge + 8 &&
           (core_e0 < 0 || upcoming < core_e0 + INIT_CYCLES)) begin
