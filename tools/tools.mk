@@ -6,3 +6,4 @@ PNR_HOOKS = ESTIMATE_HOOK=tools/hooks/estimates.tcl PLACE_HOOK=tools/hooks/place
 SIM_VERILATOR = poppy verilate
 SIM_FOUR_STATE = poppy sim
 EQUIV = eqcheck
+TRUNK_HOOK = TRUNK_HOOK=tools/hooks/trunk.tcl
