@@ -28,17 +28,22 @@ define stage_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+uc = $(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TYPICAL))
+
 define run_logged
 	@mkdir -p $(dir $(1))
 	@echo "$(2): $(notdir $(1))"
 	@$(3) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 endef
 
+.DEFAULT_GOAL := gds
+
 FORCE:
 
-.PHONY: FORCE pipe-synth pipe-floorplan pipe-grid pipe-scan pipe-place pipe-abstract \
+.PHONY: FORCE pipe-synth pipe-floorplan pipe-grid pipe-scan pipe-place pipe-cts pipe-global-route pipe-route pipe-gds pipe-abstract pipe-clock-report pipe-route-picture \
 	pipe-timing pipe-congestion pipe-picture pipe-early \
-	top-synth top-floorplan top-grid top-scan top-place top-timing top-congestion top-picture top-early \
+	top-synth top-floorplan top-grid top-scan top-place top-cts top-global-route top-route top-gds top-clock-report \
+	top-route-picture top-bump-sources gds top-timing top-congestion top-picture top-early \
 	check-floorplan check-floorplan-on check-slvt check-bad-floorplan check-bad-slvt clean-flow
 
 # partition
@@ -54,12 +59,18 @@ PIPE_ENV = DESIGN=sav_pipe RESULT_DIR=$(PIPE) THREADS=$(THREADS) PLATFORM_DIR=$(
 	LIB_FILES="$(PIPE_LIBS_SS)" LEF_FILES="$(PIPE_LEFS)"
 PIPE_SYNTH_VARS = RTL_FILES="$(PIPE_RTL)" BLACKBOXES="" RESET_INPUTS=rst_n DONT_USE="$(DONT_USE)"
 PIPE_LAYOUT_VARS = DONT_USE="$(LAYOUT_DONT_USE)" $(PNR_HOOKS)
+PIPE_LIBS_SLOW = $(PIPE_LIBS_SS)
+PIPE_LIBS_FAST = $(call std_libs,FF) $(PIPE_MACROS:%=$(LIB_DIR)/%.lib)
+PIPE_CORNER_LIBS = SLOW_LIB_FILES="$(PIPE_LIBS_SLOW)" FAST_LIB_FILES="$(PIPE_LIBS_FAST)"
 
 pipe-synth: $(PIPE)/synth/sav_pipe.v
 pipe-floorplan: $(PIPE)/2_floorplan.odb
 pipe-grid: $(PIPE)/3_grid.odb
 pipe-scan: $(PIPE)/4_scan.odb
 pipe-place: $(PIPE)/5_place.odb
+pipe-cts: $(PIPE)/6_cts.odb
+pipe-global-route: $(PIPE)/7_global_route.odb
+pipe-route: $(PIPE)/final/sav_pipe.def
 
 $(PIPE)/synth/sav_pipe.sum: FORCE
 	$(call stage_sum,$(PIPE_RTL) tools/synth.tcl constraints/sav_pipe.func.sdc,$(PIPE_LIBS_SS) $(DONT_USE))
@@ -67,7 +78,7 @@ $(PIPE)/synth/sav_pipe.v: $(PIPE)/synth/sav_pipe.sum
 	$(call run_logged,$(PIPE)/logs/1_synth.log,synthesis,env $(PIPE_ENV) $(PIPE_SYNTH_VARS) $(SYNTH))
 
 $(PIPE)/2_floorplan.sum: FORCE | $(PIPE)/synth/sav_pipe.v
-	$(call stage_sum,$(PIPE)/synth/sav_pipe.v flow/floorplan.tcl flow/sav_pipe.settings.tcl,$(PIPE_LEFS))
+	$(call stage_sum,$(PIPE)/synth/sav_pipe.v flow/floorplan.tcl flow/pin_edge_keepout.tcl flow/sav_pipe.settings.tcl,$(PIPE_LEFS))
 $(PIPE)/2_floorplan.odb: $(PIPE)/2_floorplan.sum
 	$(call run_logged,$(PIPE)/logs/2_floorplan.log,floorplan,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) NETLIST=$(PIPE)/synth/sav_pipe.v $(PNR) flow/floorplan.tcl)
 
@@ -87,6 +98,24 @@ $(PIPE)/5_place.sum: FORCE | $(PIPE)/4_scan.odb
 $(PIPE)/5_place.odb: $(PIPE)/5_place.sum
 	$(call run_logged,$(PIPE)/logs/5_place.log,placement,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) INPUT_DB=$(PIPE)/4_scan.odb $(PNR) flow/place.tcl)
 
+$(PIPE)/6_cts.sum: FORCE | $(PIPE)/5_place.odb
+	$(call stage_sum,$(PIPE)/5_place.odb flow/cts.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
+		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE))
+$(PIPE)/6_cts.odb: $(PIPE)/6_cts.sum
+	$(call run_logged,$(PIPE)/logs/6_cts.log,clock tree,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/5_place.odb $(PNR) flow/cts.tcl)
+
+$(PIPE)/7_global_route.sum: FORCE | $(PIPE)/6_cts.odb
+	$(call stage_sum,$(PIPE)/6_cts.odb flow/global_route.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
+		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE))
+$(PIPE)/7_global_route.odb: $(PIPE)/7_global_route.sum
+	$(call run_logged,$(PIPE)/logs/7_global_route.log,global route,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/6_cts.odb $(PNR) flow/global_route.tcl)
+
+$(PIPE)/8_route.sum: FORCE | $(PIPE)/7_global_route.odb
+	$(call stage_sum,$(PIPE)/7_global_route.odb flow/detail_route.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
+		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE))
+$(PIPE)/final/sav_pipe.def: $(PIPE)/8_route.sum
+	$(call run_logged,$(PIPE)/logs/8_route.log,detailed route,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/7_global_route.odb $(PNR) flow/detail_route.tcl)
+
 # placed partition
 # timing of the saved placement in a session of its own, on placement estimates and on trial routes
 pipe-timing: $(PIPE)/5_place.odb
@@ -105,6 +134,20 @@ pipe-picture: $(PIPE)/5_place.odb
 pipe-early: $(PIPE)/5_place.odb
 	signoff run signoff/sav_pipe.toml --early $(PIPE)/5_place.def --out build/signoff_early_sav_pipe
 
+# routed partition
+PIPE_LIBS_TYPICAL = $(call std_libs,TT) $(PIPE_MACROS:%=$(LIB_DIR)/%.lib)
+
+pipe-clock-report: $(foreach corner,slow typical fast,$(PIPE)/reports/clock_$(corner).rpt)
+
+$(PIPE)/reports/clock_%.rpt: $(PIPE)/final/sav_pipe.def flow/clock_report.tcl
+	$(call run_logged,$(PIPE)/logs/clock_$*.log,clock report $*,env $(PIPE_ENV) CORNER=$* LIB_FILES="$(PIPE_LIBS_$(call uc,$*))" \
+		SPEF_FILE=$(PIPE)/final/sav_pipe.$*.spef INPUT_DB=$(PIPE)/final/sav_pipe.odb $(PNR) flow/clock_report.tcl)
+	@grep -E '^(clock|scan_en) ' $(PIPE)/logs/clock_$*.log | tee $@
+
+pipe-route-picture: $(PIPE)/final/sav_pipe.def
+	$(call run_logged,$(PIPE)/logs/8_picture.log,layout picture,env QT_QPA_PLATFORM=offscreen LEF_FILES="$(PIPE_LEFS)" \
+		DEF_FILE=$(PIPE)/final/sav_pipe.def IMAGE_FILE=$(abspath $(PIPE)/reports/8_route.png) RESOLUTION=0.25 openroad -exit -no_splash flow/picture.tcl)
+
 # partition views
 # each corner's view is written in a session of its own, from the func constraints without set_driving_cell
 PIPE_VIEW = $(PIPE)/abstract
@@ -121,24 +164,42 @@ $(PIPE_VIEW)/view.sdc: constraints/sav_pipe.func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(PIPE_VIEW)/lef.sum: FORCE | $(PIPE)/5_place.odb
-	$(call stage_sum,$(PIPE)/5_place.odb flow/abstract_lef.tcl,)
+$(PIPE_VIEW)/lef.sum: FORCE | $(PIPE)/final/sav_pipe.def
+	$(call stage_sum,$(PIPE)/final/sav_pipe.def flow/abstract_lef.tcl,)
 $(PIPE_VIEW)/sav_pipe.lef: $(PIPE_VIEW)/lef.sum
-	$(call run_logged,$(PIPE)/logs/6_abstract_lef.log,partition lef,env $(PIPE_ENV) INPUT_DB=$(PIPE)/5_place.odb $(PNR) flow/abstract_lef.tcl)
+	$(call run_logged,$(PIPE)/logs/9_abstract_lef.log,partition lef,env $(PIPE_ENV) INPUT_DB=$(PIPE)/final/sav_pipe.odb $(PNR) flow/abstract_lef.tcl)
 
-$(PIPE_VIEW)/lib_%.sum: FORCE | $(PIPE)/5_place.odb $(PIPE_VIEW)/view.sdc
-	$(call stage_sum,$(PIPE)/5_place.odb $(PIPE_VIEW)/view.sdc flow/abstract_lib.tcl constraints/scan_free.sdc \
-		tools/hooks/estimates.tcl,$(call std_libs,$(kit_$*)))
+$(PIPE_VIEW)/lib_%.sum: FORCE | $(PIPE)/final/sav_pipe.def $(PIPE_VIEW)/view.sdc
+	$(call stage_sum,$(PIPE)/final/sav_pipe.def $(PIPE)/final/sav_pipe.$*.spef $(PIPE_VIEW)/view.sdc flow/abstract_lib.tcl \
+		constraints/scan_free.sdc,$(call std_libs,$(kit_$*)))
 $(PIPE_VIEW)/sav_pipe_%.lib: $(PIPE_VIEW)/lib_%.sum
-	$(call run_logged,$(PIPE)/logs/6_abstract_$*.log,partition view $*,env $(PIPE_ENV) CORNER=$* VIEW_SDC=$(PIPE_VIEW)/view.sdc \
-		LIB_FILES="$(call std_libs,$(kit_$*)) $(PIPE_MACROS:%=$(LIB_DIR)/%.lib)" $(PNR_HOOKS) INPUT_DB=$(PIPE)/5_place.odb $(PNR) flow/abstract_lib.tcl)
+	$(call run_logged,$(PIPE)/logs/9_abstract_$*.log,partition view $*,env $(PIPE_ENV) CORNER=$* VIEW_SDC=$(PIPE_VIEW)/view.sdc \
+		LIB_FILES="$(call std_libs,$(kit_$*)) $(PIPE_MACROS:%=$(LIB_DIR)/%.lib)" SPEF_FILE=$(PIPE)/final/sav_pipe.$*.spef \
+		INPUT_DB=$(PIPE)/final/sav_pipe.odb $(PNR) flow/abstract_lib.tcl)
+
+# partition gds
+# the fakeram macros ship with no layout, so their cells stay empty
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+STD_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY = ^fake
+define gds_merge
+	$(call run_logged,$(1)/logs/10_gds.log,gds,klayout -b -r flow/gds.py -rd def_file=$(1)/final/$(2).def -rd gds_file=$(1)/final/$(2).gds \
+		-rd tech_file=$(GDS_TECH) -rd lef_files="$(3)" -rd gds_files="$(4)" -rd allow_empty='$(GDS_EMPTY)')
+endef
+
+pipe-gds: $(PIPE)/final/sav_pipe.gds
+
+$(PIPE)/final/gds.sum: FORCE | $(PIPE)/final/sav_pipe.def
+	$(call stage_sum,$(PIPE)/final/sav_pipe.def flow/gds.py $(PIPE_LEFS) $(STD_GDS),$(GDS_EMPTY))
+$(PIPE)/final/sav_pipe.gds: $(PIPE)/final/gds.sum
+	$(call gds_merge,$(PIPE),sav_pipe,$(PIPE_LEFS),$(STD_GDS))
 
 # top
 TOP = build/sav_top
 TOP_RTL = rtl/sav_pkg.sv rtl/sav_clock_gate.sv rtl/sav_sram_256x128.sv rtl/sav_regfile_128x64.sv \
 	rtl/sav_reset_sync.sv rtl/sav_top.sv rtl/sav_resets.sv rtl/sav_slot.sv rtl/sav_axi_slave.sv \
 	rtl/sav_registers.sv rtl/sav_journal.sv rtl/sav_apply.sv rtl/sav_counters.sv rtl/sav_counter_pipe.sv \
-	rtl/sav_pipe.sv
+	rtl/sav_channel_stage.sv rtl/sav_pipe.sv
 TOP_MACROS = fakeram_256x128 fakeregfile_128x64
 TOP_LIBS_SS = $(call std_libs,SS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_slow.lib
 TOP_LEFS = $(STD_LEFS) $(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(PIPE_VIEW)/sav_pipe.lef
@@ -146,13 +207,21 @@ TOP_ENV = DESIGN=sav_top RESULT_DIR=$(TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLA
 	SETTINGS=flow/sav_top.settings.tcl SDC_FILE=constraints/sav_top.func.sdc \
 	LIB_FILES="$(TOP_LIBS_SS)" LEF_FILES="$(TOP_LEFS)"
 TOP_SYNTH_VARS = RTL_FILES="$(TOP_RTL)" BLACKBOXES=sav_pipe RESET_INPUTS="rst_n s_axi_aresetn" DONT_USE="$(DONT_USE)"
-TOP_LAYOUT_VARS = DONT_USE="$(LAYOUT_DONT_USE)" $(PNR_HOOKS)
+TOP_LAYOUT_VARS = DONT_USE="$(LAYOUT_DONT_USE)" $(PNR_HOOKS) $(TRUNK_HOOK)
+TOP_LIBS_SLOW = $(TOP_LIBS_SS)
+TOP_LIBS_FAST = $(call std_libs,FF) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_fast.lib
+TOP_LIBS_TYPICAL = $(call std_libs,TT) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_typical.lib
+TOP_CORNER_LIBS = SLOW_LIB_FILES="$(TOP_LIBS_SLOW)" FAST_LIB_FILES="$(TOP_LIBS_FAST)"
 
 top-synth: $(TOP)/synth/sav_top.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-grid: $(TOP)/3_grid.odb
 top-scan: $(TOP)/4_scan.odb
 top-place: $(TOP)/5_place.odb
+top-cts: $(TOP)/6_cts.odb
+top-global-route: $(TOP)/7_global_route.odb
+top-route: $(TOP)/final/sav_top.def
+top-gds: $(TOP)/final/sav_top.gds
 
 $(TOP)/synth/sav_top.sum: FORCE | $(PIPE_VIEW)/sav_pipe_slow.lib
 	$(call stage_sum,$(TOP_RTL) tools/synth.tcl constraints/sav_top.func.sdc $(PIPE_VIEW)/sav_pipe_slow.lib,$(TOP_LIBS_SS) $(DONT_USE))
@@ -160,7 +229,7 @@ $(TOP)/synth/sav_top.v: $(TOP)/synth/sav_top.sum
 	$(call run_logged,$(TOP)/logs/1_synth.log,synthesis,env $(TOP_ENV) $(TOP_SYNTH_VARS) $(SYNTH))
 
 $(TOP)/2_floorplan.sum: FORCE | $(TOP)/synth/sav_top.v $(PIPE_VIEW)/sav_pipe.lef
-	$(call stage_sum,$(TOP)/synth/sav_top.v $(PIPE_VIEW)/sav_pipe.lef flow/top_floorplan.tcl flow/sav_top.settings.tcl,$(TOP_LEFS))
+	$(call stage_sum,$(TOP)/synth/sav_top.v $(PIPE_VIEW)/sav_pipe.lef flow/top_floorplan.tcl flow/pin_edge_keepout.tcl flow/sav_top.settings.tcl,$(TOP_LEFS))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
 	$(call run_logged,$(TOP)/logs/2_floorplan.log,top floorplan,env $(TOP_ENV) $(TOP_LAYOUT_VARS) NETLIST=$(TOP)/synth/sav_top.v $(PNR) flow/top_floorplan.tcl)
 
@@ -175,11 +244,58 @@ $(TOP)/4_scan.odb: $(TOP)/4_scan.sum
 	$(call run_logged,$(TOP)/logs/4_scan.log,top scan swap,env $(TOP_ENV) $(TOP_LAYOUT_VARS) INPUT_DB=$(TOP)/3_grid.odb $(PNR) flow/scan.tcl)
 
 $(TOP)/5_place.sum: FORCE | $(TOP)/4_scan.odb
-	$(call stage_sum,$(TOP)/4_scan.odb flow/place.tcl flow/stitch.tcl flow/sav_top.settings.tcl \
+	$(call stage_sum,$(TOP)/4_scan.odb flow/place.tcl flow/channel_stages.tcl flow/stitch.tcl flow/sav_top.settings.tcl \
 		constraints/sav_top.func.sdc constraints/scan_free.sdc tools/hooks/estimates.tcl tools/hooks/place.tcl \
 		$(PIPE_VIEW)/sav_pipe_slow.lib,$(TOP_LIBS_SS) $(LAYOUT_DONT_USE))
 $(TOP)/5_place.odb: $(TOP)/5_place.sum
 	$(call run_logged,$(TOP)/logs/5_place.log,top placement,env $(TOP_ENV) $(TOP_LAYOUT_VARS) INPUT_DB=$(TOP)/4_scan.odb $(PNR) flow/place.tcl)
+
+$(TOP)/6_cts.sum: FORCE | $(TOP)/5_place.odb
+	$(call stage_sum,$(TOP)/5_place.odb flow/cts.tcl flow/trunk.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+		constraints/scan_free.sdc tools/hooks/estimates.tcl tools/hooks/trunk.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
+$(TOP)/6_cts.odb: $(TOP)/6_cts.sum
+	$(call run_logged,$(TOP)/logs/6_cts.log,top clock tree,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/5_place.odb $(PNR) flow/cts.tcl)
+
+$(TOP)/7_global_route.sum: FORCE | $(TOP)/6_cts.odb
+	$(call stage_sum,$(TOP)/6_cts.odb flow/global_route.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+		constraints/scan_free.sdc tools/hooks/estimates.tcl tools/hooks/trunk.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
+$(TOP)/7_global_route.odb: $(TOP)/7_global_route.sum
+	$(call run_logged,$(TOP)/logs/7_global_route.log,top global route,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/6_cts.odb $(PNR) flow/global_route.tcl)
+
+$(TOP)/8_route.sum: FORCE | $(TOP)/7_global_route.odb
+	$(call stage_sum,$(TOP)/7_global_route.odb flow/detail_route.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
+$(TOP)/final/sav_top.def: $(TOP)/8_route.sum
+	$(call run_logged,$(TOP)/logs/8_route.log,top detailed route,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/7_global_route.odb $(PNR) flow/detail_route.tcl)
+
+# top gds
+# the partition's own gds goes in with the standard cells
+TOP_GDS = $(STD_GDS) $(PIPE)/final/sav_pipe.gds
+
+$(TOP)/final/gds.sum: FORCE | $(TOP)/final/sav_top.def $(PIPE)/final/sav_pipe.gds
+	$(call stage_sum,$(TOP)/final/sav_top.def flow/gds.py $(TOP_LEFS) $(TOP_GDS),$(GDS_EMPTY))
+$(TOP)/final/sav_top.gds: $(TOP)/final/gds.sum
+	$(call gds_merge,$(TOP),sav_top,$(TOP_LEFS),$(TOP_GDS))
+
+# routed top
+top-clock-report: $(foreach corner,slow typical fast,$(TOP)/reports/clock_$(corner).rpt)
+
+$(TOP)/reports/clock_%.rpt: $(TOP)/final/sav_top.def flow/clock_report.tcl
+	$(call run_logged,$(TOP)/logs/clock_$*.log,clock report $*,env $(TOP_ENV) CORNER=$* LIB_FILES="$(TOP_LIBS_$(call uc,$*))" \
+		SPEF_FILE=$(TOP)/final/sav_top.$*.spef INPUT_DB=$(TOP)/final/sav_top.odb $(PNR) flow/clock_report.tcl)
+	@grep -E '^(clock|scan_en) ' $(TOP)/logs/clock_$*.log | tee $@
+
+top-route-picture: $(TOP)/final/sav_top.def
+	$(call run_logged,$(TOP)/logs/8_picture.log,layout picture,env QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" \
+		DEF_FILE=$(TOP)/final/sav_top.def IMAGE_FILE=$(abspath $(TOP)/reports/8_route.png) RESOLUTION=0.5 openroad -exit -no_splash flow/picture.tcl)
+
+top-bump-sources: $(TOP)/final/sav_top.def
+	@python3 scripts/bump_sources.py $<
+
+# both levels
+# the partition is routed, its views are written from the routed database, and the top is built on them
+gds: $(PIPE)/final/sav_pipe.gds $(PIPE_VIEW)/sav_pipe.lef $(foreach corner,slow typical fast,$(PIPE_VIEW)/sav_pipe_$(corner).lib) \
+	$(TOP)/final/sav_top.gds
 
 # placed top
 top-timing: $(TOP)/5_place.odb
@@ -248,18 +364,45 @@ include tb/bench.mk
 
 # continuous integration
 CI_OUT = build/ci
-.PHONY: ci ci-pipe-function ci-top-function ci-early ci-checks
+.PHONY: ci ci-pipe-function ci-top-function ci-early ci-checks ci-route check-route check-bad-route signoff
 
-ci: ci-pipe-function ci-top-function ci-early ci-checks
+ci: ci-pipe-function ci-top-function ci-early ci-checks ci-route equiv
 
 ci-pipe-function:
-	signoff run signoff/sav_pipe.toml --only lock,design,bench,mutants --out $(CI_OUT)/sav_pipe_function
+	signoff run signoff/sav_pipe.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sav_pipe_function
 
 ci-top-function: pipe-abstract
-	signoff run signoff/sav_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/sav_top_function
+	signoff run signoff/sav_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sav_top_function
 
 ci-early: pipe-place top-place
 	signoff run signoff/sav_pipe.toml --early $(PIPE)/5_place.def --out $(CI_OUT)/sav_pipe_early
 	signoff run signoff/sav_top.toml --early $(TOP)/5_place.def --out $(CI_OUT)/sav_top_early
 
-ci-checks: check-floorplan check-slvt check-bad-floorplan check-bad-slvt
+ci-checks: check-floorplan check-slvt check-bad-floorplan check-bad-slvt check-bad-route
+
+ci-route: pipe-route top-route check-route
+
+# routed timing and router markers, each listed in signoff/pending or absent
+check-route:
+	python3 scripts/check_route.py sav_pipe $(PIPE)/reports signoff/pending
+	python3 scripts/check_route.py sav_top $(TOP)/reports signoff/pending
+
+check-bad-route:
+	@if python3 scripts/check_route.py sav_pipe tests/cases/route_faults signoff/pending; then \
+		echo "check_route passed a layout with a setup miss and a router marker"; exit 1; fi
+	@if python3 scripts/check_route.py sav_pipe $(CHECKS)/missing signoff/pending; then \
+		echo "check_route passed missing reports"; exit 1; fi
+	@echo "check_route fails as it should"
+
+# the whole sign-off of both levels from a clean checkout, then the project's own scripts; every
+# step runs, and the target fails at the end if any of them failed
+signoff: gds
+	@failed=""; \
+	for step in "signoff run signoff/sav_pipe.toml" "signoff run signoff/sav_top.toml" \
+		"$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) flat-timing" "$(MAKE) equiv" \
+		"$(MAKE) check-floorplan" "$(MAKE) check-slvt" "$(MAKE) check-route" "$(MAKE) bench"; do \
+		echo "== $$step"; $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "failed:$$failed\n"; exit 1; fi
+
+include tools/verify.mk

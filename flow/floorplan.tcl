@@ -143,6 +143,69 @@ foreach inst $macros {
     $inst setPlacementStatus FIRM
 }
 
+# channel mouths
+# the result and bucket channels send their read data into the spine and east to the compare logic, so
+# wires turn at the channel's spine end over the srams' corners. soft blockages keep the placer's cells
+# off those corners, which the trial global route showed crowded past what detailed routing fills
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set row_boxes {}
+foreach inst [concat [dict values $results] [dict values $buckets]] {
+    set box [$inst getBBox]
+    lappend row_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+foreach west $row_boxes {
+    lassign $west west_left west_bottom west_right west_top
+    foreach east $row_boxes {
+        lassign $east east_left east_bottom east_right east_top
+        if {abs($east_bottom - $west_bottom) > 1.0 || abs($east_left - $west_right - $pin_channel) > 0.5} continue
+        set left [expr {$west_right - $mouth_overhang}]
+        set right [expr {$east_left + $mouth_overhang}]
+        if {$west_top < $spine_middle} {
+            set bottom [expr {$west_top - $mouth_overlap}]
+            set top [expr {$west_top + $mouth_depth}]
+        } else {
+            set bottom [expr {$west_bottom - $mouth_depth}]
+            set top [expr {$west_bottom + $mouth_overlap}]
+        }
+        set blockage [odb::dbBlockage_create $block {*}[lmap value [list $left $bottom $right $top] {ord::microns_to_dbu $value}]]
+        $blockage setSoft
+        puts [format "floorplan: soft blockage at the channel mouth %.2f %.2f %.2f %.2f" $left $bottom $right $top]
+    }
+}
+
+source flow/pin_edge_keepout.tcl
+
+# compare region
+# the entry compares and the state sit in the bucket channels beside the srams' read-data pins, where the
+# 245 bucket bits leave the srams, and the route origin and length are carried there by their pipeline
+# copies. with the compares in the spine the bucket bits overflowed the channel mouths, and with the
+# copies left to the placer the origin crossed the partition and back in the compare cycle
+set region [odb::dbRegion_create $block compare]
+foreach west [dict values $buckets] {
+    foreach east [dict values $buckets] {
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        if {abs([$east_box xMin] - [$west_box xMax] - [ord::microns_to_dbu $pin_channel]) > [ord::microns_to_dbu 0.5]} continue
+        set data_top [$west_box yMin]
+        foreach iterm [concat [$west getITerms] [$east getITerms]] {
+            if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+                set data_top [expr {max($data_top, [[$iterm getBBox] yMax])}]
+            }
+        }
+        odb::dbBox_create $region [$west_box xMax] [$west_box yMin] [$east_box xMin] $data_top
+        puts [format "floorplan: compare region %.2f %.2f %.2f %.2f" {*}[lmap value [list [$west_box xMax] [$west_box yMin] [$east_box xMin] $data_top] {ord::dbu_to_microns $value}]]
+    }
+}
+set group [odb::dbGroup_create $region compare]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp $compare_pattern [string map {\\ {}} [$inst getName]]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts "floorplan: $members cells in the compare region"
+
 # pins
 proc place_pin_row {names layer edge start step} {
     set position $start
@@ -159,7 +222,6 @@ proc place_pin_row {names layer edge start step} {
 }
 
 # headers west, lane 0 above lane 1 around the middle of the spine
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set names [list "hdr_valid\[$lane\]"]
     for {set bit 0} {$bit < 72} {incr bit} {

@@ -17,6 +17,9 @@ if {[info exists ::env(PLACE_HOOK)]} {
 
 # global placement
 global_placement -timing_driven -density $place_density
+if {[info exists channel_stage_pattern]} {
+    source flow/channel_stages.tcl
+}
 
 # scan chains
 source flow/stitch.tcl

@@ -10,12 +10,18 @@ set east_strip_min 16.0
 # the srams of neighbouring pairs stand back to back, where they have no pins
 set pair_gap 0.0
 set macro_halo 2.0
+set pin_edge_masters {fakeram* fakeregfile*}
+set pin_edge_keepout 1.0
+set mouth_depth 4.0
+set mouth_overhang 4.0
+set mouth_overlap 1.0
 
 # srams by role, matched on the instance name
 set level_pattern {lane\[(\d+)\].*level\[(\d+)\]}
 set result_pattern {result_bank\[(\d+)\]}
 set bucket_pattern {bucket_pick\.pair\[(\d+)\]}
 set action_master fakeram7_256x32
+set compare_pattern {^(u_state\.|late_origin|late_length)}
 
 # pins
 set pin_sides {hdr_* west vrd_* east cnt_* east upd_* north clk north rst_n north scan_* south test_mode south}
@@ -32,7 +38,9 @@ set tap_distance 25
 set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
+# half the top's pitch, since the partition's share of the drop limit is 0.5% and a pitch of 5.4 um left
+# 1.1% in the rails between straps beside the srams
+set strap_pitch 2.7
 set strap_offset 0.3
 
 # scan
@@ -44,3 +52,29 @@ set synchronizer_pattern {release_stage|assert_stage}
 set place_density 0.70
 set routing_layers {M2 M5}
 set clock_layers {M4 M5}
+
+# clock tree
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# 45 ps at the slow corner, since sign-off read 73 ps at typical on leaves in the bucket channels that
+# the tree builder had aimed at 60
+set clock_max_slew 45
+set clock_wire_layer M5
+set clock_max_skew 30
+set sram_clock_pins {fakeram_256x128 clk fakeram7_256x32 clk}
+# an sram takes its clock through a buffer of its own from the tree net this many levels above the
+# registers nearest to it, a level ahead of them, which covers most of its 50 ps hold without a chain of
+# hold buffers on every input
+set sram_clock_lead 2
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set setup_margin 10
+# sign-off reads hold at the partition's ports about 10 ps worse than the flow's own extraction
+set hold_margin 15
+
+# routing
+# detailed routing starts only from a global route without overflow and with the worst setup slack above
+# this floor
+set route_slack_floor -35
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set antenna_diode ""

@@ -2,14 +2,19 @@
 set partition_master sav_pipe
 set partition_count 4
 set partition_pattern {^u_pipe(\d)$}
-# 37 rows, so that every partition stays on the row grid
-set partition_channel 9.99
+# the partitions stand on a grid of 2.16 um, which is whole rows and whole M4 and M5 pitches, so the rows
+# of the channels stay whole and the partitions' pins stay on the top's tracks. 9.99 um put every pin
+# a quarter pitch off the top's M4 tracks, where the router found no access to it
+set partition_grid 2.16
+set partition_channel 10.26
 set channel_limit 12.0
 set north_strip 95.0
 set south_margin 9.99
 set side_margin 12.96
 set core_margin 2.16
 set macro_halo 2.0
+set pin_edge_masters {fakeram* fakeregfile*}
+set pin_edge_keepout 1.0
 set journal_pattern {u_journal\.}
 set counter_pattern {g_pipe\[(\d)\].*g_bank\[(\d)\]}
 set counter_channel 10.0
@@ -35,6 +40,7 @@ set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 20.0
 set mesh_offset 5.0
+set partition_halo 1.0
 
 # scan
 set scan_groups {clk {32} s_axi_aclk {33}}
@@ -43,5 +49,37 @@ set synchronizer_pattern {release_stage|assert_stage}
 
 # placement
 set place_density 0.60
+set channel_stage_pattern {^g_channel\[(\d)\]\.g_stage\[\d\]\.u_stage\.}
 set routing_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# clock tree
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+# the core tree's registers hang on a fifth trunk branch and are padded at its end to the partitions'
+# own latency, and the axi tree is padded to the core tree's mean arrival. the pads are slvt like the partition's tree, so they
+# scale alike between the corners
+set partition_balance clk
+set clock_balance {s_axi_aclk clk}
+set clock_pad_buffer BUFx4_ASAP7_75t_SL
+set clock_pad_spacing 1.0
+set sram_clock_pins {fakeram_256x128 clk fakeregfile_128x64 {wclk rclk}}
+set sram_clock_lead 2
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+# the partition trunk runs down the east margin, where rows reach every channel, as a tree whose branches
+# to the four clk pins have the same buffers and the same wire lengths
+set clock_ports {clk s_axi_aclk}
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_layers M6:M7
+set trunk_stub 4.0
+set trunk_repeater_reach 230.0
+set setup_margin 10
+set hold_margin 8
+
+# routing
+set route_slack_floor -35
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -103,18 +103,34 @@ dict for {clock chains} $scan_groups {
             }
         }
 
-        # the rtl ties scan_out low, so its tie cell goes once the chain drives the port
+        # the rtl ties scan_out low, so its tie cell and any buffer behind it go once the chain drives the
+        # port. a buffer left on the old net kept the port's name, which sign-off read as a second driver
         set tied [$scan_out getNet]
         if {$tied ne "NULL"} {
             $scan_out disconnect
-            foreach iterm [$tied getITerms] {
-                set driver [$iterm getInst]
-                if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+            set dead [list $tied]
+            while {[llength $dead]} {
+                set net [lindex $dead 0]
+                set dead [lrange $dead 1 end]
+                set drivers {}
+                set loads 0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        lappend drivers [$iterm getInst]
+                    } else {
+                        incr loads
+                    }
+                }
+                if {$loads || [llength [$net getBTerms]]} continue
+                foreach driver $drivers {
+                    foreach iterm [$driver getITerms] {
+                        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                            lappend dead [$iterm getNet]
+                        }
+                    }
                     odb::dbInst_destroy $driver
                 }
-            }
-            if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-                odb::dbNet_destroy $tied
+                odb::dbNet_destroy $net
             }
         }
         # scan_out is gated by scan_en, so that in mode func it stays low instead of showing the last flop

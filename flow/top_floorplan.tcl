@@ -57,12 +57,12 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
 # partitions
-# pipe 0 is the northern one. each partition sits on a row boundary, so the rows of the channels stay whole
-set partition_left [expr {round($side_margin / $site_width) * $site_width}]
+# pipe 0 is the northern one
+set partition_left [expr {round($side_margin / $partition_grid) * $partition_grid}]
 set partition_bottoms {}
 for {set index 0} {$index < $partition_count} {incr index} {
     set top [expr {$die_height - $north_strip - $index * ($partition_height + $partition_channel)}]
-    set bottom [expr {$core_bottom + round(($top - $partition_height - $core_bottom) / $row_height) * $row_height}]
+    set bottom [expr {$core_bottom + round(($top - $partition_height - $core_bottom) / $partition_grid) * $partition_grid}]
     dict set partition_bottoms $index $bottom
     place_macro -macro_name [[dict get $partitions $index] getName] -location [list $partition_left $bottom] -orientation R0 -exact
 }
@@ -94,6 +94,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+source flow/pin_edge_keepout.tcl
 
 # pins
 proc place_pin_at {name layer edge position} {

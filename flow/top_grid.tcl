@@ -23,8 +23,11 @@ add_pdn_connect -grid core -layers {M5 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
-# their M5 straps are their supply pins, which the mesh reaches through stacks between M5 and M8
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -grid_over_pg_pins
+# their M5 straps are their supply pins, which the mesh reaches through stacks between M5 and M8. the
+# top's own M5 straps stop short of a partition, because where one ended on the row of M5 pins at its
+# north edge the router could not reach the pin under it
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -grid_over_pg_pins \
+    -halo $partition_halo
 add_pdn_connect -grid partitions -layers {M5 M8}
 
 # srams and register files
