@@ -1,0 +1,18 @@
+name,figure,value
+sav_pipe,bench_cycles,15738
+sav_pipe,bench_latency_cycles,34
+sav_pipe,bench_lookups_per_cycle,4
+sav_pipe,bench_sustained_lookups_per_cycle,3.5
+sav_pipe,bench_window_cycles,2159
+sav_pipe,cell_area_um2,4648.94
+sav_pipe,core_area_um2,80551.5
+sav_pipe,die_area_um2,83126.7
+sav_pipe,excepted_endpoints,0
+sav_pipe,exceptions,5
+sav_pipe,hold_slack_ns,0.010119
+sav_pipe,period_ns,0.709
+sav_pipe,power_mw,241.579
+sav_pipe,setup_slack_ns,0.036651
+sav_pipe,synth_cells,18889
+sav_pipe,timed_endpoints,35708
+sav_pipe,wire_length_um,521817
