@@ -359,6 +359,45 @@ check-bad-slvt:
 clean-flow:
 	rm -rf $(PIPE) $(TOP) $(CHECKS)
 
+# top abstract
+# the same scripts as the partition's, one session a corner, with the partition's view of that corner
+TOP_VIEW = $(TOP)/abstract
+.PHONY: top-abstract handoff
+.SECONDARY: $(PIPE_CORNERS:%=$(TOP_VIEW)/lib_%.sum)
+
+top-abstract: $(TOP_VIEW)/sav_top.lef $(PIPE_CORNERS:%=$(TOP_VIEW)/sav_top_%.lib)
+
+$(TOP_VIEW)/view.sdc: constraints/sav_top.func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEW)/lef.sum: FORCE | $(TOP)/final/sav_top.def
+	$(call stage_sum,$(TOP)/final/sav_top.def flow/abstract_lef.tcl,)
+$(TOP_VIEW)/sav_top.lef: $(TOP_VIEW)/lef.sum
+	$(call run_logged,$(TOP)/logs/11_abstract_lef.log,top lef,env $(TOP_ENV) INPUT_DB=$(TOP)/final/sav_top.odb $(PNR) flow/abstract_lef.tcl)
+
+$(TOP_VIEW)/lib_%.sum: FORCE | $(TOP)/final/sav_top.def $(TOP_VIEW)/view.sdc
+	$(call stage_sum,$(TOP)/final/sav_top.def $(TOP)/final/sav_top.$*.spef $(TOP_VIEW)/view.sdc flow/abstract_lib.tcl \
+		constraints/scan_free.sdc $(PIPE_VIEW)/sav_pipe_$*.lib,$(call std_libs,$(kit_$*)))
+$(TOP_VIEW)/sav_top_%.lib: $(TOP_VIEW)/lib_%.sum
+	$(call run_logged,$(TOP)/logs/11_abstract_$*.log,top view $*,env $(TOP_ENV) CORNER=$* VIEW_SDC=$(TOP_VIEW)/view.sdc \
+		LIB_FILES="$(call std_libs,$(kit_$*)) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_$*.lib" \
+		SPEF_FILE=$(TOP)/final/sav_top.$*.spef INPUT_DB=$(TOP)/final/sav_top.odb $(PNR) flow/abstract_lib.tcl)
+
+# hand-off views of both levels, gathered in one folder
+HANDOFF = build/handoff
+handoff: gds top-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(PIPE)/final/sav_pipe.gds $(TOP)/final/sav_top.gds $(HANDOFF)/gds/
+	cp $(PIPE_VIEW)/sav_pipe.lef $(TOP_VIEW)/sav_top.lef $(HANDOFF)/lef/
+	cp $(PIPE_CORNERS:%=$(PIPE_VIEW)/sav_pipe_%.lib) $(PIPE_CORNERS:%=$(TOP_VIEW)/sav_top_%.lib) $(HANDOFF)/lib/
+	cp $(PIPE)/final/sav_pipe.v $(TOP)/final/sav_top.v $(HANDOFF)/netlist/
+	cp $(PIPE_CORNERS:%=$(PIPE)/final/sav_pipe.%.spef) $(PIPE_CORNERS:%=$(TOP)/final/sav_top.%.spef) $(HANDOFF)/spef/
+	cp constraints/sav_pipe.func.sdc constraints/sav_pipe.shift.sdc constraints/sav_top.func.sdc constraints/sav_top.shift.sdc \
+		constraints/scan_free.sdc $(HANDOFF)/sdc/
+	@ls -R $(HANDOFF)
+
 # testbench
 include tb/bench.mk
 
