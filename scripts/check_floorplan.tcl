@@ -236,7 +236,8 @@ result [expr {[llength [lsort -unique $high_wires]] == 0}] "supply wires at or b
 
 # scan chains
 # every flop but the synchronizers is a scan flop, and each chain runs from its scan_in port to its
-# scan_out port through scan inputs, past buffers and inverters that repair put in
+# scan_out port through scan inputs, past buffers and inverters that repair put in and the scan_en gate
+# that the stitch puts before each scan_out
 proc chain_targets {net} {
     set found {}
     set pending [list $net]
@@ -251,7 +252,8 @@ proc chain_targets {net} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             set pin [[$iterm getMTerm] getName]
-            if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            set gate [expr {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"}]
+            if {$gate || [regexp {^(BUF|INV|HB)} [$master getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
