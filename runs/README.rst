@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow at full size. Timing is at SS with 5% derate, uncertainty, scan flops
 and clock gates, taken from the saved database in a fresh session. Before the clock tree the clocks
-are ideal, so hold figures there are estimates. Areas are the die's.
+are ideal, so hold figures there are estimates. Sign-off rows give the setup slack at SS and the
+hold slack at FF of the whole sign-off run, and the DRC column counts markers beyond a stock
+block's. Areas are the die's.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +40,52 @@ are ideal, so hold figures there are estimates. Areas are the die's.
      - 0 (trial global route)
      - not run
      - 410,400
+   * - r02
+     - ``sav_pipe``
+     - fb27ef7
+     - placement
+     - +37.2
+     - 0
+     - +22.3
+     - 0 (trial global route)
+     - not run
+     - 83,114
+   * - r02
+     - ``sav_top``
+     - a9fa84f
+     - placement
+     - +38.0
+     - 0
+     - +25.2
+     - 0 (trial global route)
+     - not run
+     - 410,400
+   * - r03
+     - ``sav_pipe``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +36.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 83,127
+   * - r04
+     - ``sav_top``
+     - fb27ef7
+     - sign-off, failed
+     - -16.1
+     - -16.1
+     - -16.9
+     - 0
+     - 169,263
+     - 410,667
 
 Records
 -------
 
 - ``r01_first_placement.rst``: first synthesis and placement of both levels, the cell counts that set
   ``LANES`` and the long paths that call for RTL changes.
+- ``r02_timing_fixes.rst``: the top's retiming stages and the compare at the bucket read pins.
+- ``r03_pipe_signoff.rst``: the routed partition through three sign-off runs to SIGNOFF PASS.
+- ``r04_top_signoff.rst``: the routed top and the causes of its failed sign-off.
