@@ -388,10 +388,10 @@ the first handshake can be sampled at the 5th. On the core side the copy of the 
 Floorplan
 ---------
 
-The die is a rectangle 410 um wide and 1,030 um tall, 2.5 times as tall as wide. A north strip
-holds the top's own logic, and the four partitions are stacked below it, ``u_pipe0`` in the north.
-Every partition is placed in orientation R0, because a mirrored copy would move its header or
-update pins to the wrong edge. The derivation of these sizes is given under Sizes and margins.
+The die is a rectangle 409.86 um wide and 1,001.97 um tall, 2.44 times as tall as wide. A north
+strip holds the top's own logic, and the four partitions are stacked below it, ``u_pipe0`` in the
+north. Every partition is placed in orientation R0, because a mirrored copy would move its header
+or update pins to the wrong edge. The derivation of these sizes is given under Sizes and margins.
 
 .. list-table::
    :header-rows: 1
@@ -401,37 +401,34 @@ update pins to the wrong edge. The derivation of these sizes is given under Size
      - y (um)
      - contents
    * - north strip
-     - 0 to 410
-     - 935 to 1,030
+     - 0 to 409.86
+     - 907.74 to 1,001.97
      - journal SRAMs and apply engine at the west end, AXI slave, clock roots and reset
-       synchronizers in the middle, counter register files at the east end
-   * - channel
-     - 0 to 410
-     - 925 to 935
-     - repeaters, retiming registers, ``hdr_slot`` copy and clock buffers for ``u_pipe0``
+       synchronizers in the middle, counter register files at the east end, the retiming stage
+       of ``u_pipe0`` along its south edge
    * - ``u_pipe0``
-     - 5 to 405
-     - 703 to 925
+     - 12.96 to 396.85
+     - 691.2 to 907.74
      - partition
    * - ``u_pipe1``
-     - 5 to 405
-     - 471 to 693
-     - partition, with a 10 um channel above
+     - 12.96 to 396.85
+     - 464.4 to 680.94
+     - partition, with a 10.26 um channel above
    * - ``u_pipe2``
-     - 5 to 405
-     - 239 to 461
-     - partition, with a 10 um channel above
+     - 12.96 to 396.85
+     - 237.6 to 454.14
+     - partition, with a 10.26 um channel above
    * - ``u_pipe3``
-     - 5 to 405
-     - 7 to 229
-     - partition, with a 10 um channel above
+     - 12.96 to 396.85
+     - 10.8 to 227.34
+     - partition, with a 10.26 um channel above
    * - west and east margins
-     - 0 to 5, 405 to 410
-     - 7 to 925
-     - port buffers of headers and verdicts
+     - 0 to 12.96, 396.85 to 409.86
+     - 10.8 to 907.74
+     - port buffers of headers and verdicts, the update bus on the west side
    * - south margin
-     - 0 to 410
-     - 0 to 7
+     - 0 to 409.86
+     - 0 to 10.8
      - scan port buffers
 
 Headers enter on the west edge and verdicts leave on the east edge, both in lane order from north
@@ -479,8 +476,8 @@ their west edge in R0, with the address and clock pins at the north end.
      - west
      - north
    * - action SRAM, east end of the spine
-     - MY
-     - east, toward the verdict registers
+     - R0
+     - west, toward the state logic and the overlay
      - north
 
 Each bucket pair's five entry compares sit at its read pins in the south pin channels, because no
@@ -496,10 +493,12 @@ none from the standard tap insertion.
 Clocking
 --------
 
-The ``clk`` root sits in the middle of the north strip. Its trunk reaches the four partition clock
-pins with the same buffers and the same wire length on each branch, about 710 um, which is the
-distance from the strip to ``u_pipe3``. The branches to the nearer partitions take up the
-difference along their channels.
+The ``clk`` port drives a root buffer in the north strip, and one path runs from there to the east
+margin, where a small tree splits into four branches. Each branch climbs or drops the same
+distance along the margin to its partition's channel and runs the same distance along the channel
+to the buffer above the partition's ``clk`` pin, so every branch has the same buffers and the same
+wire, on M6 and M7 at twice the normal width. After extraction the four pins arrive within 3.2 ps
+of each other at SS and 2.8 ps at FF (run r04).
 Each partition builds its own tree from its north ``clk`` pin, and its timing views give that
 tree's latency, to which the top balances its own registers.
 
@@ -601,10 +600,10 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The macro sizes are those of the ASAP7 platform's LEF views. ``fakeram_256x128`` is 16.72 x 84 um,
-``fakeram7_256x32`` 8.36 x 42 um and ``fakeregfile_128x64`` 8.36 x 33.6 um. The cell area is
-estimated from about 60,000 cells per partition at a mean of 0.16 um2 a cell. That mean takes one
-cell in four as a scan flop (``SDFHx1``, 0.36 um2) and the rest as gates and buffers of about
-0.09 um2. It stays an estimate until synthesis gives the area.
+``fakeram7_256x32`` 8.36 x 42 um and ``fakeregfile_128x64`` 8.36 x 33.6 um. The plan estimated
+about 60,000 cells per partition. Synthesis of RTL fb27ef7 gives 18,889 cells (6,600 registers)
+at ``LANES = 2``, the top of the accepted range, and the routed partition holds 4,649 um2 of cells
+(run r03). The SRAMs, not the cells, therefore set the outline.
 
 .. list-table::
    :header-rows: 1
@@ -618,56 +617,36 @@ cell in four as a scan flop (``SDFHx1``, 0.36 um2) and the rest as gates and buf
    * - 1 ``fakeram7_256x32``
      - 351
      - LEF
-   * - 60,000 cells at 0.16 um2
-     - 9,600
-     - estimate
-   * - total
-     - 54,894
-     - estimate
-   * - core at 62% utilization
-     - 88,539
-     - estimate
-   * - outline 400 x 222 um
-     - 88,800
-     - 61.8% utilization (estimate)
+   * - standard cells after routing, taps and fill excluded
+     - 4,649
+     - run r03
+   * - core 379.566 x 212.22 um
+     - 80,551
+     - 62.5% utilization (run r03)
 
-The height is set by the SRAM rows, 5 + 84 + 44 + 84 + 5 = 222 um, with a 5 um margin at the north
-and south edges for pins and boundary rows, and a spine of 44 um (the 42 um action SRAM and 1 um on
-each side). The width then follows from the area, 88,539 / 222 = 399 um, which is rounded to
-400 um. The rows fit that width.
-
-.. list-table::
-   :header-rows: 1
-
-   * - part of the row, west to east
-     - width (um)
-   * - west end (header registers, roots, update entry)
-     - 12.00
-   * - 8 pairs of 2 x 16.72 um SRAMs and a 12 um pin channel
-     - 363.52
-   * - 7 gaps of 2 um between the backs of neighbouring pairs, kept free of cells
-     - 14.00
-   * - east end (overlay, verdict and count event registers)
-     - 10.48
-   * - total
-     - 400.00
-
-Each 10,000 cells above the estimate adds 1,600 um2 (estimate), which raises the utilization by
-1.8 points in this outline or widens it by about 12 um at 62%.
+The core height is two SRAM rows and the spine, 84 + 44 + 84 = 212 um, rounded up to the row grid
+(212.22 um). The core width is the larger of the area at 62% over that height and the width of the
+rows. The rows need eight pairs of 2 x 16.72 um SRAMs with a 12 um pin channel each (363.52 um)
+and a 16 um east strip for the overlay, verdict and count registers, 379.52 um, rounded to the
+site grid (379.566 um). The area at 62% would need only 80,551 x 0.62 / 0.625 over the same
+height, so the rows decide. A margin of 2.16 um on every side gives the partition outline of
+383.886 x 216.54 um (83,127 um2).
 
 Die outline
 ~~~~~~~~~~~
 
 The top's own content is two journal SRAMs (2,809 um2), eight counter register files (2,247 um2)
-and about 25,000 cells (4,000 um2, estimate), 9,056 um2 in all (estimate). The north strip is
-95 um tall, set by the 84 um journal SRAMs and a 5.5 um margin above and below, and this content
-fills about a quarter of it (estimate). The die is 400 + 2 x 5 = 410 um wide and
-95 + 10 + 4 x 222 + 3 x 10 + 7 = 1,030 um tall, an aspect ratio of 2.51.
+and 8,272 cells after synthesis (run r04). The north strip is 94.23 um tall, set by the 84 um
+journal SRAMs with their halos and margins. The partitions stand on a 2.16 um grid, so that their
+pins meet the top's M4 tracks, which makes the channels 10.26 um. The die is
+383.886 + 2 x 12.96 = 409.86 um wide and 10.8 + 4 x 216.54 + 3 x 10.26 + 94.23 = 1,001.97 um
+tall (410,667 um2), an aspect ratio of 2.44. The 12.96 um side margins hold the header and verdict
+port buffers and the update bus, and the 10.8 um south margin the scan port buffers.
 
 Channels
 ~~~~~~~~
 
-The channels between the strip and ``u_pipe0`` and between partitions are 10 um, within the
+The channels between the strip and ``u_pipe0`` and between partitions are 10.26 um, within the
 specification's limit of 12 um. They hold 37 rows for the repeaters, retiming registers,
 ``hdr_slot`` copies and clock trunk buffers with their taps and via stacks.
 
