@@ -154,10 +154,10 @@ flat_libs = $(call std_libs,$(kit_$(1))) $(FLAT_MACRO_LIBS)
 
 FLAT_PIPE_NETLIST ?= $(PIPE)/final/sav_pipe.v
 FLAT_TOP_NETLIST ?= $(TOP)/final/sav_top.v
-FLAT_PIPE_SPEF_slow ?= $(PIPE)/final/sav_pipe_slow.spef
-FLAT_PIPE_SPEF_fast ?= $(PIPE)/final/sav_pipe_fast.spef
-FLAT_TOP_SPEF_slow ?= $(TOP)/final/sav_top_slow.spef
-FLAT_TOP_SPEF_fast ?= $(TOP)/final/sav_top_fast.spef
+FLAT_PIPE_SPEF_slow ?= $(PIPE)/final/sav_pipe.slow.spef
+FLAT_PIPE_SPEF_fast ?= $(PIPE)/final/sav_pipe.fast.spef
+FLAT_TOP_SPEF_slow ?= $(TOP)/final/sav_top.slow.spef
+FLAT_TOP_SPEF_fast ?= $(TOP)/final/sav_top.fast.spef
 
 define flat_corner
 	@mkdir -p $(7)/reports
