@@ -7,23 +7,30 @@ state and a flowspec action, 34 cycles after the header. The block is built on A
 four copies of one hardened pipe (`sav_pipe`) under a top level (`sav_top`) that holds the AXI4-Lite
 port, the update journal and the packet counters.
 
-![sav_pipe placed](runs/images/r01_sav_pipe_place.png)
+![sav_pipe routed](runs/images/r03_sav_pipe_route.png)
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.41 GHz (709 ps) | -20.2 ps at placement (partition), +30.4 ps (top) | r01 |
+| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +36.7 / +10.1 ps; `sav_top` -16.1 / -16.9 ps | r03, r04 |
+| flat timing across both levels | slack at least 0 | setup at SS +4.9 ps, hold at FF -4.0 ps | flat timing on the r04 databases |
 | latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, every run |
 | throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload |
-| partition utilization | 62% | 61.8% | r01 |
-| channels between partitions | at most 12 um | 9.99 um | r01 |
-| SLVT share | at most 35% | 7.3% (partition), 8.3% (top) | r01 |
-| static IR drop | 0.5% partition, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| partition utilization | 62% | 62.5% | r03 |
+| channels between partitions | at most 12 um | 10.26 um | r04 |
+| SLVT share | at most 35% of cells | 7.0% (partition), 4.9% (top) | check-slvt on the placed r03 and r04 databases |
+| static IR drop | 0.5% partition, 2.5% top | 0.49%; 22.6% | r03, r04 |
+| DRC beyond a stock block's | none | 0; 169,263 in the top's grid | r03, r04 |
+| sign-off | SIGNOFF PASS at both levels | `sav_pipe` PASS; `sav_top` FAIL | r03, r04 |
 
-The figures come from commit e8f7533 of `rtl/`. The design is not signed off: clock trees, routing,
-GDS and the whole sign-off have not been run yet.
+The figures come from RTL commit fb27ef7. The design is not signed off: `sav_pipe` passes the whole
+sign-off, and `sav_top` fails on its power grid (IR drop and via spacing), two timing paths, the
+skew of the `hdr_slot` port registers and one port slew. Every open item stands in
+`signoff/pending` with its figure and cause, and `runs/` has the records.
+
+The RTL is frozen at commit fb27ef7. A later change to `rtl/` needs a reason from a report, a
+review or a failing test.
 
 ## Contents
 
@@ -31,25 +38,27 @@ GDS and the whole sign-off have not been run yet.
 |---|---|
 | `doc/` | specification, interface (ports, registers, formats, timing), design review, integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `model/`, `tests/cases/` | reference model and the cases it generates for the testbench |
-| `tb/` | self-checking top-level testbench and macro models |
+| `model/`, `tests/cases/` | reference model and the cases it generates for the testbench, bad inputs of the own checks |
+| `tb/` | self-checking top-level testbench, the scan shift and four-state benches, macro models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement and abstract scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and abstract scripts |
 | `tools/` | the tool layer: make include, synthesis script, hooks, versions (see `tools/README.rst`) |
-| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share) |
-| `signoff/` | sign-off configurations and the specification's locked limits |
-| `runs/` | run table and run records |
+| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, routed slack and markers, scan shift, four-state, flat timing |
+| `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
+| `runs/` | run table, run records and the recorded sign-off figures |
 
 ## Building
 
-The tools that the project needs are the sign-off command `signoff`, OpenROAD, KLayout, Verilator,
-Python 3 and the four tools named in `tools/README.rst`, with the ASAP7 platform under `$FLOW_HOME`.
-Results go to `build/`.
+The project needs the sign-off command `signoff`, OpenROAD, KLayout, Verilator, Python 3 and the four
+tools named in `tools/README.rst`, with the ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 
 | command | result |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make pipe-place pipe-abstract top-place` | both levels from synthesis to placement, and the partition's abstract |
-| `make check-floorplan check-slvt` | the floorplan, scan-target and SLVT checks |
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the flow, the early sign-off and the own checks |
+| `make gds` | both levels from synthesis to GDS, with the partition's abstract |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in `build/handoff` |
+| `make signoff` | the whole sign-off of both levels and the project's own scripts |
+| `make scan-shift xcheck flat-timing equiv` | scan shift, four-state check, flat timing and equivalence |
+| `make check-floorplan check-slvt check-route` | the floorplan and scan targets, the SLVT share, routed slack and router markers |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the flow through detailed routing, the early sign-off, the own checks and equivalence |
