@@ -174,14 +174,16 @@ Second reading of the plan
      - serious
      - In each synchronizer the asynchronously cleared stages are followed by two plain flops, and
        every reset is driven from the last one, so assertion is synchronous too.
-     - bench runs axi_reset and core_reset (a request pending as the reset falls)
+     - bench runs axi_reset and core_reset (a request pending as the reset falls), and the
+       sign-off crossings check, which holds each raw reset to the first stages of its synchronizers
    * - S3
      - A commit switched all four roots even when only one was staged. After an AXI reset had
        discarded the staged roots, three tables vanished.
      - serious
      - Each staged root has a changed flag and a pipe mask. A pipe loads only the flagged roots of
        its mask, and the flags clear at done and on discard.
-     - bench runs batch_atomic and axi_reset
+     - bench runs busy_refusal (a commit of one root, a per-root pipe mask), batch_atomic and
+       axi_reset
    * - S4
      - Roots staged for the next batch could replace those of the batch being applied.
      - serious

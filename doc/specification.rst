@@ -8,6 +8,9 @@ action. The block is built on ASAP7 and runs at 1.41 GHz. Ports, registers, tabl
 cycle numbering are defined in the *Erica-SAV interface*, which this specification refers to
 instead of repeating its tables.
 
+The RTL is frozen at commit fb27ef7. A later change to it needs a reason from a report, a review
+or a failing test.
+
 .. list-table::
    :header-rows: 1
 
