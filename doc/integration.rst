@@ -163,8 +163,7 @@ two top chains never mix clocks. Chain lengths are those of the stitched netlist
 Views
 -----
 
-The Makefile builds the hand-off views of both levels. The build output of each view is entered in
-the table from the hand-off build.
+``make handoff`` builds the hand-off views of both levels and gathers them in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -176,32 +175,34 @@ the table from the hand-off build.
    * - GDS
      - ``sav_top``, ``sav_pipe``
      -
-     -
+     - ``gds/sav_top.gds``, ``gds/sav_pipe.gds``
    * - LEF abstract
      - ``sav_top``, ``sav_pipe``
      -
-     -
+     - ``lef/sav_top.lef``, ``lef/sav_pipe.lef``
    * - Liberty
      - ``sav_top``, ``sav_pipe``
-     - SS, TT, FF
-     -
+     - slow (SS), typical (TT), fast (FF)
+     - ``lib/NAME_slow.lib``, ``lib/NAME_typical.lib``, ``lib/NAME_fast.lib``
    * - netlist
      - ``sav_top``, ``sav_pipe``
      -
-     -
+     - ``netlist/sav_top.v``, ``netlist/sav_pipe.v``
    * - SPEF
      - ``sav_top``, ``sav_pipe``
-     -
-     -
+     - slow, typical, fast
+     - ``spef/NAME.slow.spef``, ``spef/NAME.typical.spef``, ``spef/NAME.fast.spef``
    * - SDC
      - ``sav_top``, ``sav_pipe``
      - ``func``, ``shift``
-     -
+     - ``sdc/NAME.func.sdc``, ``sdc/NAME.shift.sdc``, and ``sdc/scan_free.sdc``, which the layout
+       steps read after mode ``func``
+
+Each Liberty view is written in a session that holds one corner, from the mode ``func``
+constraints without their driving cells, with the routed clock tree's latency in its arcs.
 
 Margins
 -------
-
-Each figure is entered with the name of the run it comes from.
 
 .. list-table::
    :header-rows: 1
@@ -213,20 +214,24 @@ Each figure is entered with the name of the run it comes from.
      - utilization
      - run
    * - ``sav_pipe``
-     -
-     -
-     -
-     -
-     -
+     - +36.7 ps
+     - +10.1 ps
+     - 0.49% (limit 0.5%)
+     - 62.5%
+     - r03, SIGNOFF PASS
    * - ``sav_top``
-     -
-     -
-     -
-     -
-     -
+     - -16.1 ps
+     - -16.9 ps
+     - 22.6% (limit 2.5%)
+     - 84.2% of the die in macros and cells
+     - r04, not signed off
    * - flat
-     -
-     -
-     -
-     -
-     -
+     - +4.9 ps
+     - -4.0 ps
+     - 
+     - 
+     - flat timing on the r04 databases
+
+The partition's flow repairs hold with a margin of 15 ps, which cleared a 2 ps miss at FF that its
+own sign-off had found (run r03). The top is not signed off, so its
+margins are misses, and ``signoff/pending`` lists each with its cause.
