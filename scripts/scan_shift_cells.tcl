@@ -14,6 +14,14 @@ foreach model $models {
     set source [read $channel]
     close $channel
     foreach cell [split [string map {endmodule \x01} $source] \x01] {
+        # fill, tap and decap cells have no pins
+        if {[regexp {module\s+(\w+_ASAP7_75t_)R\s*;} $cell whole name]} {
+            foreach vt {L SL} {
+                append text "module $name$vt;\nendmodule\n"
+                incr count
+            }
+            continue
+        }
         if {![regexp {module\s+(\w+_ASAP7_75t_)R\s*\(([^)]*)\)\s*;(.*)$} $cell whole name ports body]} continue
         set pins [regsub -all {\s} $ports {}]
         set declarations {}
