@@ -178,12 +178,17 @@ class Case:
     def root_value(self, pointer, valid, mask):
         return (pointer & 0x1FF) | (int(valid) << 9) | (mask << 16)
 
-    def stage(self, batch, check=True):
+    # refused entries go in halfway, each answered with SLVERR, and the count must not move
+    def stage(self, batch, check=True, refused=()):
         entries = batch.entries()
         self.batch_sizes.append(len(entries))
         size = self.journal + len(entries)
         assert size <= JOURNAL_ENTRIES, "%s: journal of %d entries" % (self.name, size)
-        for entry in entries:
+        for i, entry in enumerate(entries):
+            if refused and i == len(entries) // 2:
+                for other in refused:
+                    self.jwrite(other, resp=SLVERR)
+                self.read(JCOUNT, self.journal)
             self.jwrite(entry)
         for k, (pointer, valid, mask) in sorted(batch.roots.items()):
             value = self.root_value(pointer, valid, mask)
@@ -203,8 +208,8 @@ class Case:
             self._version(True)
             self.journal = 0
 
-    def load(self, batch, logical, traffic_check=True):
-        self.stage(batch, check=traffic_check)
+    def load(self, batch, logical, traffic_check=True, refused=()):
+        self.stage(batch, check=traffic_check, refused=refused)
         self.commit(batch, logical)
         self.wait_done()
         self.read(STATUS, DONE, BUSY | DONE | REFUSED)
@@ -334,7 +339,7 @@ def all_pipes():
     return list(range(PIPES))
 
 
-def build(case, batch, families, pipes=None, mask=0xF):
+def build(case, batch, families, pipes=None, mask=0xF, placement=None):
     pipes = pipes if pipes is not None else all_pipes()
     logical = {}
     for family, (routes, roas) in families.items():
@@ -343,7 +348,7 @@ def build(case, batch, families, pipes=None, mask=0xF):
             batch.stage_root(2 * family, pointer, True, mask)
             logical[2 * family] = (routes, [])
         if roas is not None:
-            pointer = batch.build_roas(roas, pipes)
+            pointer = batch.build_roas(roas, pipes, placement)
             batch.stage_root(2 * family + 1, pointer, True, mask)
             logical[2 * family + 1] = ([], roas)
     return logical
@@ -418,6 +423,7 @@ def rpki_directed(lanes):
     case.traffic(TRAFFIC_OFF)
     case.drain()
     child_decode(case)
+    deep_buckets(case)
     for index in sample_counters(case, [1, 2, 5]):
         case.counter(index)
     case.end()
@@ -522,6 +528,41 @@ def decode_report(case):
                     ", missed %s" % missed if missed else ""))
                 missed = [(level, n) for level, n in missed if (shape, walk, family, level) not in unreachable]
                 assert not missed, "%s: a child off by one goes unseen at %s" % (case.name, missed)
+
+
+# the journal writes with targets 21 and 31 are refused in the middle of this batch, while the
+# count is not zero
+def deep_buckets(case):
+    table, placement, addresses = tables.deep_buckets()
+    batch = Batch(case.system, case.rng, junk=True)
+    logical = build(case, batch, {V6: table}, placement=placement)
+    refused = [(0xF, target, case.rng.randrange(256), case.rng.getrandbits(128)) for target in (21, 31)]
+    case.load(batch, logical, refused=refused)
+    keys = keys_for(addresses, [1, 2])
+    start = case.add_headers(keys)
+    case.traffic(TRAFFIC_SEVEN, start, len(keys))
+    case.idle(every_lane(keys))
+    case.traffic(TRAFFIC_OFF)
+    case.drain()
+    case.deep_keys = (case.version, addresses)
+
+
+# a slot of a pair tells when some key changes its state as that entry ignores its fourth low bit
+def deep_report(case):
+    version, addresses = case.deep_keys
+    memory = case.versions[version][0][0]
+    for pair in (0, 1):
+        told = []
+        for entry in range(5):
+            changes = [(lookup_state(memory, f, a), lookup_state(memory, f, a, loose=(pair, entry)))
+                       for f, a in addresses]
+            told.append(sorted(set(c for c in changes if c[0] != c[1])))
+        names = ("not-found", "valid", "invalid")
+        print("  %s: /48 compare, bucket pair %d: %s" % (case.name, pair, ", ".join(
+            "entry %d %s" % (e, " and ".join("%s to %s" % (names[a], names[b]) for a, b in t))
+            for e, t in enumerate(told))))
+        missed = [e for e, t in enumerate(told) if not t]
+        assert not missed, "%s: entries %s of pair %d never decided by the fourth low bit" % (case.name, missed, pair)
 
 
 def sample_counters(case, peers):
@@ -1104,6 +1145,7 @@ def main():
             report_mixes(case)
         if name == "rpki_directed":
             decode_report(case)
+            deep_report(case)
 
 
 if __name__ == "__main__":

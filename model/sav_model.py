@@ -212,7 +212,9 @@ def entry_fields(bucket, entry):
     }
 
 
-def roa_state(memory, root, address, length, origin, skew=None):
+# loose (pair, entry) drops the fourth low prefix bit from the compare of one entry position in one
+# bucket pair, to ask whether a table can tell
+def roa_state(memory, root, address, length, origin, skew=None, loose=None):
     chosen = None
     for level, word in walk(memory, root, address, skew):
         if 4 * level <= min(length, 44):
@@ -231,7 +233,10 @@ def roa_state(memory, root, address, length, origin, skew=None):
         if extra > 0:
             if extra > 4:
                 raise ValueError("entry prefix length %d below level %d" % (f["length"], level))
-            if (f["bits"] >> (4 - extra)) != (key_nibble >> (4 - extra)):
+            ours, theirs = f["bits"] >> (4 - extra), key_nibble >> (4 - extra)
+            if loose == (index >> 8, e) and extra == 4:
+                ours, theirs = ours >> 1, theirs >> 1
+            if ours != theirs:
                 continue
         covered = True
         if f["asn"] != 0 and f["asn"] == origin and f["max_length"] >= length:
@@ -240,14 +245,14 @@ def roa_state(memory, root, address, length, origin, skew=None):
 
 
 def lookup_state(memory, family, address, route_roots=None, roa_roots=None, route_skew=None, roa_skew=None,
-                 result_skew=None):
+                 result_skew=None, loose=None):
     route_root = (route_roots or memory.roots)[2 * family]
     roa_root = (roa_roots or memory.roots)[2 * family + 1]
     result = route_lookup(memory, route_root, address, route_skew, result_skew)
     if result is None:
         return NOT_FOUND
     length, origin = result
-    return roa_state(memory, roa_root, address, length, origin, roa_skew)
+    return roa_state(memory, roa_root, address, length, origin, roa_skew, loose)
 
 
 # abstract tries
@@ -382,8 +387,14 @@ class Batch:
                 self.claimed.add(("result", p, first + i))
         return first
 
-    def alloc_bucket(self, pipes):
-        index = self._run(BUCKET_COUNT, 1, lambda i: self._bucket_free(pipes, i))
+    def alloc_bucket(self, pipes, within=None):
+        if within is None:
+            index = self._run(BUCKET_COUNT, 1, lambda i: self._bucket_free(pipes, i))
+        else:
+            free = [i for i in within if self._bucket_free(pipes, i)]
+            if not free:
+                raise RuntimeError("no free bucket in %s" % within)
+            index = self.rng.choice(free)
         for p in pipes:
             self.claimed.add(("bucket", p, index))
         return index
@@ -465,7 +476,10 @@ class Batch:
         word |= 1 << 48
         return word
 
-    def build_roas(self, roas, pipes):
+    # placement maps a node (level, path) to the bucket indices it may take and its roas in slot
+    # order, None for an empty slot
+    def build_roas(self, roas, pipes, placement=None):
+        placement = placement or {}
         nodes = roa_trie(roas)
         pointers = self._layout(nodes, pipes)
         shared = {}
@@ -474,17 +488,27 @@ class Batch:
             if len(entries) > ENTRIES:
                 raise ValueError("bucket of %d entries" % len(entries))
             below = any(a.length > 4 * level for a in entries)
-            depth_key = (tuple(sorted(entries)), level if below else -1)
+            placed = placement.get((level, path))
+            depth_key = (level, path) if placed else (tuple(sorted(entries)), level if below else -1)
             if depth_key not in shared:
-                index = self.alloc_bucket(pipes)
-                slots = list(range(ENTRIES))
-                self.rng.shuffle(slots)
-                value = 0
-                for e in range(ENTRIES):
-                    value |= self._junk(48) << (49 * e)
-                for slot, roa in zip(slots, entries):
-                    value &= ~(((1 << 49) - 1) << (49 * slot))
-                    value |= self._entry(roa, level) << (49 * slot)
+                if placed:
+                    within, order = placed
+                    if len(order) != ENTRIES or sorted(a for a in order if a) != sorted(entries):
+                        raise ValueError("placement of node (%d, %x) does not hold its entries" % (level, path))
+                    index = self.alloc_bucket(pipes, within)
+                    value = 0
+                    for slot, roa in enumerate(order):
+                        value |= (self._entry(roa, level) if roa else self._junk(48)) << (49 * slot)
+                else:
+                    index = self.alloc_bucket(pipes)
+                    slots = list(range(ENTRIES))
+                    self.rng.shuffle(slots)
+                    value = 0
+                    for e in range(ENTRIES):
+                        value |= self._junk(48) << (49 * e)
+                    for slot, roa in zip(slots, entries):
+                        value &= ~(((1 << 49) - 1) << (49 * slot))
+                        value |= self._entry(roa, level) << (49 * slot)
                 self.write_bucket(pipes, index, value)
                 shared[depth_key] = index
             child = 0

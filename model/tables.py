@@ -358,3 +358,34 @@ def internal(rng, family):
                 following += [(path + [c], p) for c, p in chosen]
         nodes = following
     return (sorted(routes), [Roa(family, 0, 0, 48, valid)]), keys
+
+
+# /48 roas in level-11 buckets of both pairs. Every key differs from a roa only in its last address
+# bit, so the fourth prefix bit below the node's depth alone decides whether that entry covers. A
+# bucket holds five such roas, or four and a /44 of another origin in its first or last slot, so
+# that each slot of each pair turns not-found or invalid into valid when that bit is ignored.
+DEEP_ORIGIN = 4230000000
+DEEP_OTHER = 4230000001
+
+
+def deep_buckets():
+    routes, roas, placement, addresses = [], [], {}, []
+    base = ipv6("2001:db8:4800::")
+    node = 0
+    for pair in (0, 1):
+        for wide in (None, 0, 4):
+            node += 1
+            depth = base | (node << 4)
+            order = [None] * 5
+            if wide is not None:
+                order[wide] = Roa(V6, depth, 44, 48, DEEP_OTHER)
+            free = [slot for slot in range(5) if order[slot] is None]
+            for rank, slot in enumerate(free):
+                address = depth | (2 * ((3 * rank + node) % 8)) | ((rank + node) & 1)
+                order[slot] = Roa(V6, address, 48, 48, DEEP_ORIGIN)
+                for a in (address, address ^ 1):
+                    routes.append(Route(V6, a, 48, DEEP_ORIGIN))
+                    addresses.append((V6, a))
+            roas += [a for a in order if a]
+            placement[(11, depth >> 4)] = (range(256 * pair, 256 * pair + 256), order)
+    return (sorted(routes), sorted(roas)), placement, addresses
