@@ -42,7 +42,7 @@ FORCE:
 
 .PHONY: FORCE pipe-synth pipe-floorplan pipe-grid pipe-scan pipe-place pipe-cts pipe-global-route pipe-route pipe-gds pipe-abstract pipe-clock-report pipe-route-picture \
 	pipe-timing pipe-congestion pipe-picture pipe-early \
-	top-synth top-floorplan top-grid top-scan top-place top-cts top-global-route top-route top-gds top-clock-report \
+	top-synth top-floorplan top-grid top-scan top-place top-cts top-global-route top-route top-eco top-gds top-clock-report \
 	top-route-picture top-bump-sources gds top-timing top-congestion top-picture top-early \
 	check-floorplan check-floorplan-on check-slvt check-bad-floorplan check-bad-slvt clean-flow
 
@@ -220,7 +220,8 @@ top-scan: $(TOP)/4_scan.odb
 top-place: $(TOP)/5_place.odb
 top-cts: $(TOP)/6_cts.odb
 top-global-route: $(TOP)/7_global_route.odb
-top-route: $(TOP)/final/sav_top.def
+top-route: $(TOP)/8_route.odb
+top-eco: $(TOP)/final/sav_top.def
 top-gds: $(TOP)/final/sav_top.gds
 
 $(TOP)/synth/sav_top.sum: FORCE | $(PIPE_VIEW)/sav_pipe_slow.lib
@@ -265,8 +266,16 @@ $(TOP)/7_global_route.odb: $(TOP)/7_global_route.sum
 $(TOP)/8_route.sum: FORCE | $(TOP)/7_global_route.odb
 	$(call stage_sum,$(TOP)/7_global_route.odb flow/detail_route.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
-$(TOP)/final/sav_top.def: $(TOP)/8_route.sum
+$(TOP)/8_route.odb: $(TOP)/8_route.sum
 	$(call run_logged,$(TOP)/logs/8_route.log,top detailed route,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/7_global_route.odb $(PNR) flow/detail_route.tcl)
+
+# top timing eco
+# the last misses are mended on the routed database, which the route stage leaves as it is
+$(TOP)/9_eco.sum: FORCE | $(TOP)/8_route.odb
+	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
+$(TOP)/final/sav_top.def: $(TOP)/9_eco.sum
+	$(call run_logged,$(TOP)/logs/9_eco.log,top timing eco,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/8_route.odb $(PNR) flow/top_eco.tcl)
 
 # top gds
 # the partition's own gds goes in with the standard cells
@@ -419,17 +428,17 @@ ci-early: pipe-place top-place
 
 ci-checks: check-floorplan check-slvt check-bad-floorplan check-bad-slvt check-bad-route
 
-ci-route: pipe-route top-route check-route
+ci-route: pipe-route top-eco check-route
 
 # routed timing and router markers, each listed in signoff/pending or absent
 check-route:
-	python3 scripts/check_route.py sav_pipe $(PIPE)/reports signoff/pending
-	python3 scripts/check_route.py sav_top $(TOP)/reports signoff/pending
+	python3 scripts/check_route.py sav_pipe $(PIPE)/reports 8_route signoff/pending
+	python3 scripts/check_route.py sav_top $(TOP)/reports 9_eco signoff/pending
 
 check-bad-route:
-	@if python3 scripts/check_route.py sav_pipe tests/cases/route_faults signoff/pending; then \
+	@if python3 scripts/check_route.py sav_pipe tests/cases/route_faults 8_route signoff/pending; then \
 		echo "check_route passed a layout with a setup miss and a router marker"; exit 1; fi
-	@if python3 scripts/check_route.py sav_pipe $(CHECKS)/missing signoff/pending; then \
+	@if python3 scripts/check_route.py sav_pipe $(CHECKS)/missing 8_route signoff/pending; then \
 		echo "check_route passed missing reports"; exit 1; fi
 	@echo "check_route fails as it should"
 

@@ -36,11 +36,21 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
+set ladder_width 0.288
+set ladder_spacing 0.096
+set ladder_pitch 5.4
+set ladder_offset 2.7
+set riser_width 0.544
+set riser_spacing 0.544
+set riser_pitch 10.8
+set riser_offset 5.4
+# a bump pad is 16 um wide, so a mesh pitch of 8 um puts two straps of each rail under every pad
 set mesh_width 1.6
 set mesh_spacing 1.6
-set mesh_pitch 20.0
+set mesh_pitch 8.0
 set mesh_offset 5.0
 set partition_halo 1.0
+set macro_strap_pitch 2.16
 
 # scan
 set scan_groups {clk {32} s_axi_aclk {33}}
@@ -83,3 +93,15 @@ set hold_margin 8
 set route_slack_floor -35
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# timing eco
+set port_skew_tolerance 10
+set hold_delay_buffer BUFx2_ASAP7_75t_R
+set bus_launch_bypass 3
+set eco_slew_margin 10
+# the flow reads the paths from the update bus into the channel stages about 29 ps more optimistic at the
+# slow corner than sign-off, so setup repair and the search for late bus launches aim at 40
+set eco_setup_margin 40
+# the flow's session of both corners reads the crossings from s_axi_aclk to clk 24 to 30 ps more
+# optimistic at the fast corner than sign-off, which loads one corner at a time, so hold cells aim at 40
+set eco_hold_margin 40

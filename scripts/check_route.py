@@ -37,19 +37,19 @@ def listed(keys, item):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: check_route.py NAME REPORTS_DIR PENDING")
-    name, reports, pending = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+    if len(sys.argv) != 5:
+        fail("usage: check_route.py NAME REPORTS_DIR STAGE PENDING")
+    name, reports, stage, pending = sys.argv[1], Path(sys.argv[2]), sys.argv[3], Path(sys.argv[4])
     keys = pending_keys(pending)
 
     # the router's own markers
-    drc_report = reports / "8_route_drc.rpt"
+    drc_report = reports / f"{stage}_drc.rpt"
     if not drc_report.is_file():
         fail(f"cannot read {drc_report}")
     markers = drc_report.read_text().count("violation type")
 
-    setup = worst_slack(reports / "8_route_setup.rpt")
-    hold = worst_slack(reports / "8_route_hold.rpt")
+    setup = worst_slack(reports / f"{stage}_setup.rpt")
+    hold = worst_slack(reports / f"{stage}_hold.rpt")
     print(f"{name}: setup {setup:+.1f} ps, hold {hold:+.1f} ps, router markers {markers}")
 
     misses = []

@@ -1,0 +1,293 @@
+source $::env(SETTINGS)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source constraints/scan_free.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(ESTIMATE_HOOK)]} {
+    source $::env(ESTIMATE_HOOK)
+}
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set reports $::env(RESULT_DIR)/reports
+set final $::env(RESULT_DIR)/final
+set eco $::env(RESULT_DIR)/eco
+file mkdir $reports $final $eco
+
+# routed parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $eco/8_route.spef
+read_spef -corner slow $eco/8_route.spef
+read_spef -corner fast $eco/8_route.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+set before [cell_places]
+remove_fillers
+global_route -start_incremental
+
+# update bus launch
+# the tree builder hung the registers behind each clock gate of the update bus on a chain of buffers with
+# one load each, so the bus launches at 0.91 ns against a mean of 0.74 at the slow corner and misses setup
+# into the channel stages at the far pipes. the first buffers of the chain after the one at the gate are
+# bypassed, and the stages near the north strip then get hold cells
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set gates {}
+foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    set start [get_full_name [get_property $path startpoint]]
+    if {![regexp $channel_stage_pattern $end] || [regexp $channel_stage_pattern $start]} continue
+    set net [[[$block findInst [file dirname $start]] findITerm CLK] getNet]
+    while {[set driver [driver_of $net]] ne ""} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            dict set gates [$inst getName] $inst
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set rerouted {}
+dict for {name gate} $gates {
+    set bypassed 0
+    set net [[$gate findITerm GCLK] getNet]
+    set first 1
+    while {[llength [$net getITerms]] == 2} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {[$buffer findITerm A] eq "NULL" || [$buffer findITerm Y] eq "NULL"} break
+        set output [[$buffer findITerm Y] getNet]
+        if {$first || [llength [$output getITerms]] != 2 || $bypassed >= $bus_launch_bypass} {
+            set first 0
+            set net $output
+            continue
+        }
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr bypassed
+    }
+    lappend rerouted $net
+    puts "eco: clock gate $name, $bypassed single-load buffers bypassed"
+}
+
+# setup and slew
+# repair reads the routed parasitics and keeps the logic as it is, so only the missed ends change. it runs
+# ahead of the clock pads and hold cells, since setup repair takes out buffers
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_cell_moves
+
+# port register skew
+# the hdr_slot registers are the top's only registers on port paths of clk, and the port budgets count
+# from the mean arrival of clk's registers, which the tree left them well ahead of. each gets pad buffers
+# ahead of its clock pin until it is near that mean
+proc slow_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        error "eco: no clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+set total 0.0
+set count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
+    set total [expr {$total + [slow_arrival $pin]}]
+    incr count
+}
+if {!$count} {
+    error "eco: no register of clk has an arrival"
+}
+set goal [expr {$total / $count}]
+set port_clock_pins {}
+foreach start [get_fanin -to [get_ports {hdr_slot[*]}] -startpoints_only] {
+    if {[string match */CLK [get_full_name $start]]} {
+        lappend port_clock_pins $start
+    }
+}
+if {![llength $port_clock_pins]} {
+    error "eco: no registers drive hdr_slot"
+}
+set pads 0
+foreach pin $port_clock_pins {
+    set name [get_full_name $pin]
+    set start [slow_arrival $pin]
+    set now $start
+    set step 0.0
+    set added 0
+    while {$goal - $now > max($port_skew_tolerance, $step / 2) && $added < 20} {
+        lassign [[$block findInst [file dirname $name]] getLocation] x y
+        insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_clock_pad_[incr pads] -net_name eco_clock_pad_net_$pads
+        incr added
+        set now [slow_arrival [get_pins $name]]
+        set step [expr {($now - $start) / $added}]
+    }
+    puts [format "eco: %s from %.1f to %.1f ps with %d buffers, goal %.1f ps" $name $start $now $added $goal]
+}
+
+# hold
+# hold repair with a margin over the whole design buffered thousands of header inputs that meet hold, so
+# delay cells go only where the fast corner shows a path under the margin into a port register, whose
+# clock now comes later, its scan input too, into a channel stage from the update bus, which now launches
+# earlier, or from s_axi_aclk to clk
+proc fast_hold_slack {pin} {
+    set paths [find_timing_paths -path_delay min -through $pin -corner fast]
+    if {![llength $paths]} {
+        error "eco: no hold path through [get_full_name $pin]"
+    }
+    get_property [lindex $paths 0] slack
+}
+
+proc pad_hold {paths} {
+    set block [ord::get_db_block]
+    foreach path $paths {
+        set name [get_full_name [get_property $path endpoint]]
+        set start [get_property $path slack]
+        set now $start
+        set added 0
+        while {$now < $::eco_hold_margin && $added < 6} {
+            lassign [[$block findInst [file dirname $name]] getLocation] x y
+            insert_buffer -buffer_cell $::hold_delay_buffer -load_pins [get_pins $name] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_hold_[incr ::hold_buffers] -net_name eco_hold_net_$::hold_buffers
+            incr added
+            set now [fast_hold_slack [get_pins $name]]
+        }
+        puts [format "eco: %s hold from %.1f to %.1f ps with %d buffers" $name $start $now $added]
+    }
+}
+
+set hold_buffers 0
+set port_data_pins {}
+foreach pin $port_clock_pins {
+    set register [file dirname [get_full_name $pin]]
+    foreach input {D SI} {
+        if {[[$block findInst $register] findITerm $input] ne "NULL"} {
+            lappend port_data_pins [get_pins $register/$input]
+        }
+    }
+}
+pad_hold [find_timing_paths -path_delay min -to $port_data_pins -corner fast -slack_max $eco_hold_margin \
+    -group_path_count 100 -endpoint_path_count 1]
+set stage_paths {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    if {[regexp $channel_stage_pattern [get_full_name [get_property $path endpoint]]]
+        && ![regexp $channel_stage_pattern [get_full_name [get_property $path startpoint]]]} {
+        lappend stage_paths $path
+    }
+}
+pad_hold $stage_paths
+pad_hold [find_timing_paths -path_delay min -from [get_clocks s_axi_aclk] -to [get_clocks clk] -corner fast \
+    -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+
+# legalize and reroute
+# only new and changed cells may move, and every net on a pin of one of them loses its wires
+set after [cell_places]
+set changed {}
+set locked {}
+dict for {name place} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+        lappend changed $name
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set touched {}
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $changed] cells new or changed, [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $reports/9_eco_drc.rpt -verbose 1
+write_db $::env(RESULT_DIR)/9_eco.odb
+
+# fill
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# final database
+write_db $final/$::env(DESIGN).odb
+write_def $final/$::env(DESIGN).def
+write_verilog $final/$::env(DESIGN).v
+
+# parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner {slow typical fast} {
+    write_spef $final/$::env(DESIGN).$corner.spef
+}
+
+# reports
+read_spef -corner slow $final/$::env(DESIGN).slow.spef
+read_spef -corner fast $final/$::env(DESIGN).fast.spef
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+foreach pin $port_clock_pins {
+    puts [format "eco: %s at %.1f ps" [get_full_name $pin] [slow_arrival $pin]]
+}
+report_checks -path_delay max -group_path_count 30 -fields {slew capacitance fanout} -digits 1 > $reports/9_eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/9_eco_hold.rpt
