@@ -252,7 +252,7 @@ proc chain_targets {net} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             set pin [[$iterm getMTerm] getName]
-            set gate [expr {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"}]
+            set gate [expr {[string match scan_out_gate_* [$inst getName]] && $pin in {A B}}]
             if {$gate || [regexp {^(BUF|INV|HB)} [$master getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -174,7 +174,8 @@ proc next_stop {module net} {
                 lappend stops [list flop $instance $parity]
             } elseif {[dict exists $modules $type] && [string match {scan_in\[*\]} $pin]} {
                 lappend stops [list partition [list $instance $type $pin] $parity]
-            } elseif {[string match scan_out_gate_* $instance] && $pin eq "A" && [dict exists $connections Y]} {
+            } elseif {[string match scan_out_gate_* $instance] && $pin in {A B} && [dict exists $connections Y]} {
+                # repair may swap the gate's two inputs, so the chain can arrive on either
                 lappend queue [list [dict get $connections Y] $parity]
             } elseif {[regexp {^(BUF|INV)} $type] && $pin eq "A" && [dict exists $connections Y]} {
                 lappend queue [list [dict get $connections Y] [expr {$parity ^ [string match INV* $type]}]]
