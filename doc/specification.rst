@@ -521,9 +521,14 @@ Clock gates are instantiated through a wrapper, and ``test_mode`` forces every o
 Power and test
 --------------
 
-The partition grid uses M1 and M2 rails and M5 straps over the SRAMs' M4 supply pins and across the
-channels, and the partition exposes its M5 straps as pins. The top grid is an M8 and M9 mesh that
-drops through M6 and M7 to those pins and to the top's own rows. The partition is fed over all its
+The partition grid uses M1 and M2 rails and M5 straps on a 2.7 um pitch over the SRAMs' M4 supply
+pins and across the channels, and the partition exposes its M5 straps as pins. The top grid is an
+M8 and M9 mesh on an 8 um pitch, so that two straps of each rail cross every bump pad, over M7
+straps (0.544 um on a 10.8 um pitch) and M6 straps (0.288 um on a 5.4 um pitch) that reach the
+partitions' M5 pins and the top's own rows, and each macro of the north strip gets its own M5
+straps on a 2.16 um pitch. Every via array between M6 and M7 and between M8 and M9 has its own cut
+pitch, because the default arrays break the V6 and V8 spacing rules. The M6 and M7 straps replace
+direct M5 to M8 via stacks, whose M6 landing pads broke the M6 width rule (run r04). The partition is fed over all its
 M5 pins, so its own drop is only that of its vias and rails. The static IR-drop limit of 3% per rail
 is shared out between the levels, because their drops add. The partition takes 0.5% and the top
 2.5%.
@@ -701,7 +706,8 @@ The specification assumes that each rail's bumps lie on a 50 um square grid, VDD
 half a pitch in both directions, which is a typical fine flip-chip pitch over dense logic. The
 chip's bump map replaces this assumption once it is known. Measured from the die's south-west
 corner, VDD bumps are at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, which
-gives 168 VDD and 160 VSS bumps and about 5.2 mA per VDD bump (estimate). Each bump is taken as a
+gives 168 VDD and 160 VSS bumps and about 5.2 mA per VDD bump (estimate), and the measured
+workload power of run r04, 1,063 mW, about 9 mA per bump. Each bump is taken as a
 16 um pad, and the drop analysis feeds the rail at every point where one of its M9 straps crosses a
 pad, since a single point per bump on the thin M9 would overstate the drop.
 
