@@ -80,6 +80,16 @@ block's. Areas are the die's.
      - 0
      - 169,263
      - 410,667
+   * - r05
+     - ``sav_top``
+     - fb27ef7
+     - sign-off, failed
+     - -4.4
+     - -12.8
+     - -8.9
+     - 0
+     - 0
+     - 410,667
 
 Records
 -------
@@ -89,3 +99,4 @@ Records
 - ``r02_timing_fixes.rst``: the top's retiming stages and the compare at the bucket read pins.
 - ``r03_pipe_signoff.rst``: the routed partition through three sign-off runs to SIGNOFF PASS.
 - ``r04_top_signoff.rst``: the routed top and the causes of its failed sign-off.
+- ``r05_top_grid_eco.rst``: the top's grid with M6 and M7 straps and the timing ECO.

@@ -13,20 +13,20 @@ port, the update journal and the packet counters.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +36.7 / +10.1 ps; `sav_top` -16.1 / -16.9 ps | r03, r04 |
-| flat timing across both levels | slack at least 0 | setup at SS +4.9 ps, hold at FF -4.0 ps | flat timing on the r04 databases |
+| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +36.7 / +10.1 ps; `sav_top` -4.4 / -8.9 ps | r03, r05 |
+| flat timing across both levels | slack at least 0 | setup at SS -18.9 ps, hold at FF +6.6 ps | flat timing on the r05 databases |
 | latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, every run |
 | throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload |
 | partition utilization | 62% | 62.5% | r03 |
-| channels between partitions | at most 12 um | 10.26 um | r04 |
-| SLVT share | at most 35% of cells | 7.0% (partition), 4.9% (top) | check-slvt on the placed r03 and r04 databases |
-| static IR drop | 0.5% partition, 2.5% top | 0.49%; 22.6% | r03, r04 |
-| DRC beyond a stock block's | none | 0; 169,263 in the top's grid | r03, r04 |
-| sign-off | SIGNOFF PASS at both levels | `sav_pipe` PASS; `sav_top` FAIL | r03, r04 |
+| channels between partitions | at most 12 um | 10.26 um | r04, r05 |
+| SLVT share | at most 35% of cells | 7.0% (partition), 4.9% (top) | check-slvt on the placed r03 and r05 databases |
+| static IR drop | 0.5% partition, 2.5% top | 0.49%; 8.4% | r03, r05 |
+| DRC beyond a stock block's | none | 0; 0 | r03, r05 |
+| sign-off | SIGNOFF PASS at both levels | `sav_pipe` PASS; `sav_top` FAIL | r03, r05 |
 
 The figures come from RTL commit fb27ef7. The design is not signed off: `sav_pipe` passes the whole
-sign-off, and `sav_top` fails on its power grid (IR drop and via spacing), two timing paths, the
-skew of the `hdr_slot` port registers and one port slew. Every open item stands in
+sign-off, and `sav_top` fails on its static IR drop (8.4% against 2.5%), on setup (-4.4 ps on 12
+endpoints) and on hold at the header inputs of `u_pipe1` (-8.9 ps). Every open item stands in
 `signoff/pending` with its figure and cause, and `runs/` has the records.
 
 The RTL is frozen at commit fb27ef7. A later change to `rtl/` needs a reason from a report, a
