@@ -19,7 +19,7 @@ port, the update journal and the packet counters.
 | throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload |
 | partition utilization | 62% | 62.5% | r03 |
 | channels between partitions | at most 12 um | 10.26 um | r04, r05 |
-| SLVT share | at most 35% of cells | 7.0% (partition), 4.9% (top) | check-slvt on the placed r03 and r05 databases |
+| SLVT share | at most 35% of cells | 7.0% (partition), 4.3% (top) | check-slvt on the placed r03 and r05 databases |
 | static IR drop | 0.5% partition, 2.5% top | 0.49%; 8.4% | r03, r05 |
 | DRC beyond a stock block's | none | 0; 0 | r03, r05 |
 | sign-off | SIGNOFF PASS at both levels | `sav_pipe` PASS; `sav_top` FAIL | r03, r05 |
