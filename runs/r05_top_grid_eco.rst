@@ -44,14 +44,20 @@ of them hold buffers.
      - 355 ps
      - within 320 ps
 
-Report lines of the whole run::
+Report lines of the whole run, which recorded the top's figures in ``runs/signoff.csv``::
 
+    SIGNOFF FAIL sav_top (not signed off): 27 passed; failed: slack, record; open: ir
+    PASS  levels       1 of 1 items passed
     PASS  drc          3 of 3 items passed
     PASS  lvs          7 of 7 items passed
     PASS  clocks       16 of 16 items passed
     PASS  electrical   13 of 13 items passed
     FAIL  slack        setup/func/SS: -0.004418 ns, u_registers.response_error to u_axi_slave.s_axi_rdata[9]
                        hold/func/FF: -0.008931 ns, hdr_valid[2] to u_pipe1/hdr_valid[0]; 57 endpoints
+
+``slack`` and ``record`` failed also on two pending rows under which nothing failed any more (setup
+in mode shift and the missing record); both rows are now removed, so the misses left are the
+setup and hold items and the drop, each listed in ``signoff/pending``.
 
 What remains open. The drop sits at a clock buffer in the north-east corner, where the largest
 currents per cut are in the M5 to M6 vias (1.7 to 2.3 mA) and the M6 to M7 vias (up to 5.5 mA), at

@@ -16,3 +16,21 @@ sav_pipe,setup_slack_ns,0.036651
 sav_pipe,synth_cells,18889
 sav_pipe,timed_endpoints,35708
 sav_pipe,wire_length_um,521817
+sav_top,bench_cycles,15738
+sav_top,bench_latency_cycles,34
+sav_top,bench_lookups_per_cycle,4
+sav_top,bench_sustained_lookups_per_cycle,3.5
+sav_top,bench_window_cycles,2159
+sav_top,cell_area_um2,2669.42
+sav_top,core_area_um2,404587
+sav_top,die_area_um2,410667
+sav_top,excepted_endpoints,32
+sav_top,exceptions,9
+sav_top,hold_slack_ns,-0.008931
+sav_top,max_delays_ns,0.709
+sav_top,period_ns,0.709
+sav_top,power_mw,1063.46
+sav_top,setup_slack_ns,-0.004418
+sav_top,synth_cells,8272
+sav_top,timed_endpoints,16874
+sav_top,wire_length_um,347432
