@@ -139,15 +139,15 @@ Plan review
      - open
      - The limit is split as 0.5% in the partition, which is fed over all its M5 pins, and 2.5% at
        the top. The specification states the bump pitch, and the drop analysis takes those sites
-       as its sources.
+       as its sources. The top's drop is 8.4% on this model (run r05), so this stays open.
      - top ir check
    * - R19
      - A trunk padded with cells could reach ``u_pipe0`` and ``u_pipe3`` about 50 ps apart at FF
        (estimate).
      - open
-     - No fix beyond building every branch of the trunk from the same buffers and wire length,
-       because the remaining difference can only be measured on the built tree.
-     - flat timing at both corners, port skew in sign-off timing
+     - Every branch of the trunk is built from the same buffers and wire length. On the built tree
+       the four partition clock pins arrive within 3.2 ps at SS and 2.8 ps at FF (run r04).
+     - flat timing at both corners, port skew in sign-off timing (clocks passes in run r05)
 
 Second reading of the plan
 --------------------------
