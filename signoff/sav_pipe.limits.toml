@@ -1,7 +1,7 @@
 # sav_pipe: one pipe, hardened once and placed four times
 kind = "block"
 kit = "asap7"
-cells = 120000
+cells = 38000
 
 [limits]
 ir_drop_pct = 0.5
@@ -28,3 +28,8 @@ macro_mw.fakeram7_256x32 = 2.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# outline at 62% utilization, fixed at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 83200

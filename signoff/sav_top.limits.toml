@@ -1,7 +1,7 @@
 # sav_top: axi, journal, counters and four sav_pipe partitions
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 17000
 
 [limits]
 ir_drop_pct = 2.5
@@ -70,3 +70,8 @@ min = 3.97
 [[goal]]
 figure = "bench_latency_cycles"
 max = 34
+
+# outline from the partitions at 62% utilization, fixed at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 411000
