@@ -38,9 +38,9 @@ set tap_distance 25
 set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
-# half the top's pitch, since the partition's share of the drop limit is 0.5% and a pitch of 5.4 um left
-# 1.1% in the rails between straps beside the srams
-set strap_pitch 2.7
+# a quarter of the top's pitch, since the partition's share of the drop limit is 0.5%. pitches of 5.4 and
+# 2.7 um left 1.1% and 0.49% in the rails between straps, at the clock buffers beside the srams
+set strap_pitch 1.35
 set strap_offset 0.3
 
 # scan
