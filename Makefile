@@ -150,6 +150,8 @@ pipe-route-picture: $(PIPE)/final/sav_pipe.def
 
 # partition views
 # each corner's view is written in a session of its own, from the func constraints without set_driving_cell
+# and without derates, since the top derates the view's arcs as it derates any cell. derated here as well,
+# the arcs to the verdict outputs read about 15 ps slower at the top than in flat timing
 PIPE_VIEW = $(PIPE)/abstract
 PIPE_CORNERS = slow typical fast
 kit_slow = SS
@@ -162,7 +164,7 @@ pipe-abstract: $(PIPE_VIEW)/sav_pipe.lef $(PIPE_CORNERS:%=$(PIPE_VIEW)/sav_pipe_
 
 $(PIPE_VIEW)/view.sdc: constraints/sav_pipe.func.sdc
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	grep -v -e set_driving_cell -e set_timing_derate $< > $@
 
 $(PIPE_VIEW)/lef.sum: FORCE | $(PIPE)/final/sav_pipe.def
 	$(call stage_sum,$(PIPE)/final/sav_pipe.def flow/abstract_lef.tcl,)
@@ -252,7 +254,8 @@ $(TOP)/5_place.odb: $(TOP)/5_place.sum
 	$(call run_logged,$(TOP)/logs/5_place.log,top placement,env $(TOP_ENV) $(TOP_LAYOUT_VARS) INPUT_DB=$(TOP)/4_scan.odb $(PNR) flow/place.tcl)
 
 $(TOP)/6_cts.sum: FORCE | $(TOP)/5_place.odb
-	$(call stage_sum,$(TOP)/5_place.odb flow/cts.tcl flow/trunk.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+	$(call stage_sum,$(TOP)/5_place.odb flow/cts.tcl flow/trunk.tcl flow/clock_groups.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+		$(PIPE_VIEW)/sav_pipe_slow.latency \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl tools/hooks/trunk.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(TOP)/6_cts.odb: $(TOP)/6_cts.sum
 	$(call run_logged,$(TOP)/logs/6_cts.log,top clock tree,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/5_place.odb $(PNR) flow/cts.tcl)
@@ -272,7 +275,7 @@ $(TOP)/8_route.odb: $(TOP)/8_route.sum
 # top timing eco
 # the last misses are mended on the routed database, which the route stage leaves as it is
 $(TOP)/9_eco.sum: FORCE | $(TOP)/8_route.odb
-	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/clock_groups.tcl $(PIPE_VIEW)/sav_pipe_slow.latency flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(TOP)/final/sav_top.def: $(TOP)/9_eco.sum
 	$(call run_logged,$(TOP)/logs/9_eco.log,top timing eco,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/8_route.odb $(PNR) flow/top_eco.tcl)
@@ -378,7 +381,7 @@ top-abstract: $(TOP_VIEW)/sav_top.lef $(PIPE_CORNERS:%=$(TOP_VIEW)/sav_top_%.lib
 
 $(TOP_VIEW)/view.sdc: constraints/sav_top.func.sdc
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	grep -v -e set_driving_cell -e set_timing_derate $< > $@
 
 $(TOP_VIEW)/lef.sum: FORCE | $(TOP)/final/sav_top.def
 	$(call stage_sum,$(TOP)/final/sav_top.def flow/abstract_lef.tcl,)
@@ -454,3 +457,5 @@ signoff: gds
 	if [ -n "$$failed" ]; then printf "failed:$$failed\n"; exit 1; fi
 
 include tools/verify.mk
+
+include eco.mk
