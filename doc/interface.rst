@@ -126,7 +126,8 @@ Header key and verdict
    * - action, from the action table at ``{peer, state}``
      - 31 .. 0
 
-The base revision never produces state 3.
+The base revision never produces state 3. The invalid-length revision produces it under the
+rules of section Lookup.
 
 Lane phase and ``hdr_slot``
 ---------------------------
@@ -241,6 +242,30 @@ when it is valid, its prefix length ``P`` is at most ``L``, and, where ``P > 4k`
 An entry matches when it covers, its AS is nonzero and equal to ``O``, and its maximum length is
 at least ``L``. The state is valid if an entry matches, else invalid if an entry covers, else
 not-found.
+
+In the invalid-length revision, an entry also matches the origin when it covers and its AS is
+nonzero and equal to ``O``, whatever its maximum length. The state is then chosen over all five
+entries in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - when
+   * - 1 valid
+     - an entry matches
+   * - 3 invalid-length
+     - no entry matches, and an entry matches the origin (its maximum length is below ``L``)
+   * - 2 invalid
+     - no entry matches the origin, and an entry covers
+   * - 0 not-found
+     - no entry covers, or no route or ROA node was found
+
+An entry of AS 0 never matches the origin, so it can only make the state invalid. The maximum
+length is stored as ``min(maxLength, 48)``, so a ROA with a maximum length of 48 or more makes a
+/48 route valid, and one with a shorter maximum length makes it invalid-length. Actions and
+counters of state 3 are those at ``{peer, 3}`` and ``{pipe, peer, 3}``, the rows and counters that
+the base revision never uses.
 
 AXI4-Lite slave
 ---------------

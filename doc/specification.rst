@@ -541,7 +541,11 @@ ECO provisions
 --------------
 
 The ECO adds the invalid-length state (3) for a ROA that matches the origin AS but whose maximum
-length is shorter than the route. It changes only the compare and state logic of the partition.
+length is shorter than the route. Valid takes precedence over invalid-length, which takes
+precedence over invalid and then not-found, as the *Erica-SAV interface* states in section
+Lookup. An origin match implies that the entry covers, so only the low bit of the state changes:
+it becomes the OR of the five origin-match flags instead of the OR of origin match and length fit.
+It changes only the compare and state logic of the partition.
 The per-entry covers, origin-match and length-fit flags of both bucket pairs are registered at
 edge 30 in ``u_state`` (``pair_covers``, ``pair_origin_match`` and the length-fit flags of each
 pair), fed by ten ``sav_roa_entry`` instances that synthesis keeps as hierarchy, so that the ECO

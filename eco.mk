@@ -1,0 +1,104 @@
+# invalid-length revision
+# the base sources stay as they are, and the revision's changes are patches in eco/ that are applied
+# to a copy. the copy's cases are generated again by its own model
+ECO = build/eco
+ECO_TREE = $(ECO)/tree
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_BASE = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.mk tb/macros/*.v tb/cells/*.v))
+ECO_PIPE_RTL = $(PIPE_RTL:%=$(ECO_TREE)/%)
+ECO_PIPE = $(ECO)/sav_pipe
+
+.PHONY: eco-tree eco-bench eco-synth
+
+eco-tree: $(ECO_TREE)/applied
+
+$(ECO_TREE)/applied: $(ECO_PATCHES) $(ECO_BASE)
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/tests
+	cp -r rtl model tb $(ECO_TREE)/
+	cp -r tests/cases $(ECO_TREE)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
+	cd $(ECO_TREE) && $(PYTHON_MODEL) model/gen_cases.py > /dev/null
+	touch $@
+
+PYTHON_MODEL ?= python3
+
+eco-bench: $(ECO_TREE)/applied
+	$(MAKE) -s -C $(ECO_TREE) -f tb/bench.mk bench SIM_VERILATOR="$(SIM_VERILATOR)" BENCH_BUILD=bench
+
+eco-synth: $(ECO_PIPE)/synth/sav_pipe.v
+
+$(ECO_PIPE)/synth/sav_pipe.sum: FORCE | $(ECO_TREE)/applied
+	$(call stage_sum,$(ECO_PIPE_RTL) tools/synth.tcl constraints/sav_pipe.func.sdc,$(PIPE_LIBS_SS) $(DONT_USE))
+$(ECO_PIPE)/synth/sav_pipe.v: $(ECO_PIPE)/synth/sav_pipe.sum
+	$(call run_logged,$(ECO_PIPE)/logs/1_synth.log,revision synthesis,env $(PIPE_ENV) RESULT_DIR=$(ECO_PIPE) \
+		$(PIPE_SYNTH_VARS) RTL_FILES="$(ECO_PIPE_RTL)" $(SYNTH))
+
+# revision layout
+# the changed state logic is mapped onto the base partition's routed database, which stays as it is. the
+# base flow's targets are not prerequisites, so that this stage never rebuilds the base
+ECO_BASE_DB = $(PIPE)/final/sav_pipe.odb
+ECO_REGISTERS = u_state.state*
+ECO_VIEW = $(ECO_PIPE)/abstract
+ECO_TOP = $(ECO)/sav_top
+
+.PHONY: eco-route eco-abstract eco-pipe-gds eco-top-gds eco-gds eco-picture
+
+eco-route: $(ECO_PIPE)/final/sav_pipe.def
+
+$(ECO_PIPE)/9_eco.sum: FORCE | $(ECO_PIPE)/synth/sav_pipe.v
+	$(call stage_sum,$(ECO_BASE_DB) $(ECO_PIPE)/synth/sav_pipe.v flow/eco_state.tcl flow/sav_pipe.settings.tcl \
+		constraints/sav_pipe.func.sdc constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) \
+		$(LAYOUT_DONT_USE) $(ECO_REGISTERS))
+$(ECO_PIPE)/final/sav_pipe.def: $(ECO_PIPE)/9_eco.sum
+	$(call run_logged,$(ECO_PIPE)/logs/9_eco.log,state eco,env $(PIPE_ENV) RESULT_DIR=$(ECO_PIPE) $(PIPE_LAYOUT_VARS) \
+		$(PIPE_CORNER_LIBS) INPUT_DB=$(ECO_BASE_DB) REVISION_NETLIST=$(ECO_PIPE)/synth/sav_pipe.v \
+		ECO_REGISTERS="$(ECO_REGISTERS)" $(PNR) flow/eco_state.tcl)
+	@grep -E '^eco: [0-9]+ (gates|cells|nets)' $(ECO_PIPE)/logs/9_eco.log
+
+# revision views
+# as the base partition's: one session a corner, from the func constraints without driving cells and derates
+eco-abstract: $(ECO_VIEW)/sav_pipe.lef $(PIPE_CORNERS:%=$(ECO_VIEW)/sav_pipe_%.lib)
+
+.SECONDARY: $(PIPE_CORNERS:%=$(ECO_VIEW)/lib_%.sum)
+
+$(ECO_VIEW)/view.sdc: constraints/sav_pipe.func.sdc
+	@mkdir -p $(@D)
+	grep -v -e set_driving_cell -e set_timing_derate $< > $@
+
+$(ECO_VIEW)/lef.sum: FORCE | $(ECO_PIPE)/final/sav_pipe.def
+	$(call stage_sum,$(ECO_PIPE)/final/sav_pipe.def flow/abstract_lef.tcl,)
+$(ECO_VIEW)/sav_pipe.lef: $(ECO_VIEW)/lef.sum
+	$(call run_logged,$(ECO_PIPE)/logs/10_abstract_lef.log,revision lef,env $(PIPE_ENV) RESULT_DIR=$(ECO_PIPE) \
+		INPUT_DB=$(ECO_PIPE)/final/sav_pipe.odb $(PNR) flow/abstract_lef.tcl)
+
+$(ECO_VIEW)/lib_%.sum: FORCE | $(ECO_PIPE)/final/sav_pipe.def $(ECO_VIEW)/view.sdc
+	$(call stage_sum,$(ECO_PIPE)/final/sav_pipe.def $(ECO_PIPE)/final/sav_pipe.$*.spef $(ECO_VIEW)/view.sdc \
+		flow/abstract_lib.tcl constraints/scan_free.sdc,$(call std_libs,$(kit_$*)))
+$(ECO_VIEW)/sav_pipe_%.lib: $(ECO_VIEW)/lib_%.sum
+	$(call run_logged,$(ECO_PIPE)/logs/10_abstract_$*.log,revision view $*,env $(PIPE_ENV) RESULT_DIR=$(ECO_PIPE) \
+		CORNER=$* VIEW_SDC=$(ECO_VIEW)/view.sdc LIB_FILES="$(call std_libs,$(kit_$*)) $(PIPE_MACROS:%=$(LIB_DIR)/%.lib)" \
+		SPEF_FILE=$(ECO_PIPE)/final/sav_pipe.$*.spef INPUT_DB=$(ECO_PIPE)/final/sav_pipe.odb $(PNR) flow/abstract_lib.tcl)
+
+# revision gds
+eco-pipe-gds: $(ECO_PIPE)/final/sav_pipe.gds
+
+$(ECO_PIPE)/final/gds.sum: FORCE | $(ECO_PIPE)/final/sav_pipe.def
+	$(call stage_sum,$(ECO_PIPE)/final/sav_pipe.def flow/gds.py $(PIPE_LEFS) $(STD_GDS),$(GDS_EMPTY))
+$(ECO_PIPE)/final/sav_pipe.gds: $(ECO_PIPE)/final/gds.sum
+	$(call gds_merge,$(ECO_PIPE),sav_pipe,$(PIPE_LEFS),$(STD_GDS))
+
+# top gds of the revision
+# the top's routed def is the base one, read through a link, with the revision partition's lef and gds
+ECO_TOP_LEFS = $(STD_LEFS) $(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(ECO_VIEW)/sav_pipe.lef
+ECO_TOP_GDS = $(STD_GDS) $(ECO_PIPE)/final/sav_pipe.gds
+
+eco-top-gds: $(ECO_TOP)/final/sav_top.gds
+
+$(ECO_TOP)/final/gds.sum: FORCE | $(ECO_VIEW)/sav_pipe.lef $(ECO_PIPE)/final/sav_pipe.gds
+	$(call stage_sum,$(TOP)/final/sav_top.def flow/gds.py $(ECO_TOP_LEFS) $(ECO_TOP_GDS),$(GDS_EMPTY))
+$(ECO_TOP)/final/sav_top.gds: $(ECO_TOP)/final/gds.sum
+	ln -sfn $(abspath $(TOP)/final/sav_top.def) $(ECO_TOP)/final/sav_top.def
+	$(call gds_merge,$(ECO_TOP),sav_top,$(ECO_TOP_LEFS),$(ECO_TOP_GDS))
+
+eco-gds: eco-pipe-gds eco-abstract eco-top-gds
