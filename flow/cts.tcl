@@ -218,14 +218,19 @@ proc balance {clock head goal {region ""}} {
 set pad_buffers 0
 
 # the top's own registers meet the partitions' registers, whose latency is the trunk's to the clk pin
-# and the partition's own, as its slow view gives it
+# and the mean of the partition's own, which its slow view's latency file gives. balanced to the latest
+# register of the partition, the top's mean stood 20 ps behind the mean of the whole design at the slow
+# corner, so that port budgets read from the top alone were optimistic against flat timing
 if {[info exists partition_balance]} {
     set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *${partition_master}_slow.lib]
-    set file [open $view]
+    set latency [file rootname $view].latency
+    if {[catch {open $latency} file]} {
+        error "clock balance: cannot read $latency"
+    }
     set text [read $file]
     close $file
-    if {![regexp {max_clock_tree_path;.*?values\("([0-9.]+),} $text -> inside]} {
-        error "clock balance: no clock tree latency in $view"
+    if {![regexp {mean_register_latency ([0-9.]+)} $text -> inside]} {
+        error "clock balance: no mean register latency in $latency"
     }
     estimate_parasitics -placement
     set total 0.0
@@ -236,14 +241,71 @@ if {[info exists partition_balance]} {
         }
         set total [expr {$total + ($early + $late) / 2}]
     }
+    set partition_goal [expr {$total / [llength $pins] + $inside}]
     puts [format "clock balance: partition clk pins at %.1f ps, %.1f ps inside" [expr {$total / [llength $pins]}] $inside]
-    foreach local $locals net $local_nets {
-        balance $partition_balance [$local findITerm Y] [expr {$total / [llength $pins] + $inside}] [$net getName]
-    }
 }
-if {[info exists clock_balance]} {
+
+# groups
+# every gate's group and every net's directly clocked registers are padded to the partitions' mean, after
+# the chains of single buffers are taken out, and the axi tree first at its root to the same goal
+if {[info exists partition_balance]} {
+    source flow/clock_groups.tcl
+    set clock_group_pads 0
+    collapse_clock_chains
+    set estimate {estimate_parasitics -placement}
+    balance_clock_groups $partition_balance $partition_goal $clock_group_tolerance $estimate
+    if {[info exists clock_balance]} {
+        lassign $clock_balance late reference
+        balance $late [$block findBTerm $late] [expr {$partition_goal - $clock_group_tolerance}]
+        balance_clock_groups $late $partition_goal $clock_group_tolerance $estimate
+    }
+} elseif {[info exists clock_balance]} {
     lassign $clock_balance late reference
     balance $late [$block findBTerm $late] [mean_arrival $reference]
+}
+
+# port registers
+# the registers that drive output ports of clk hang on the local tree ahead of its mean, and the port
+# budgets count from that mean, so each gets pad buffers ahead of its own clock pin until it is near it
+proc register_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        error "clock balance: no clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+if {[info exists port_registers]} {
+    estimate_parasitics -placement
+    set goal [mean_arrival clk]
+    set port_clock_pins {}
+    foreach start [get_fanin -to [get_ports $port_registers] -startpoints_only] {
+        if {[string match */CLK [get_full_name $start]]} {
+            lappend port_clock_pins $start
+        }
+    }
+    if {![llength $port_clock_pins]} {
+        error "clock balance: no registers drive $port_registers"
+    }
+    set port_pads 0
+    foreach pin $port_clock_pins {
+        set name [get_full_name $pin]
+        set start [register_arrival $pin]
+        set now $start
+        set step 0.0
+        set added 0
+        while {$goal - $now > max($port_skew_tolerance, $step / 2) && $added < 20} {
+            lassign [[$block findInst [file dirname $name]] getLocation] x y
+            insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $name] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_port_pad_[incr port_pads] -net_name clock_port_pad_net_$port_pads
+            incr added
+            estimate_parasitics -placement
+            set now [register_arrival [get_pins $name]]
+            set step [expr {($now - $start) / $added}]
+        }
+        puts [format "clock balance: %s from %.1f to %.1f ps with %d buffers, goal %.1f ps" $name $start $now $added $goal]
+    }
 }
 
 # timing behind the tree

@@ -69,9 +69,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 60
-# the core tree's registers hang on a fifth trunk branch and are padded at its end to the partitions'
-# own latency, and the axi tree is padded to the core tree's mean arrival. the pads are slvt like the partition's tree, so they
-# scale alike between the corners
+# the top's register groups are padded to the partitions' mean latency, and the axi tree likewise. the
+# pads are slvt like the partition's tree, so they scale alike between the corners
 set partition_balance clk
 set clock_balance {s_axi_aclk clk}
 set clock_pad_buffer BUFx4_ASAP7_75t_SL
@@ -86,6 +85,14 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers M6:M7
 set trunk_stub 4.0
 set trunk_repeater_reach 230.0
+set trunk_column_gap 5.0
+# the hdr_slot registers are the top's only registers on port paths of clk
+set port_registers {hdr_slot[*]}
+# groups within this of the partitions' mean are left alone; a group of registers on one net is padded
+# first by a buffer strong enough for a leaf net
+set clock_group_tolerance 8
+set clock_group_buffer BUFx12f_ASAP7_75t_SL
+set port_skew_tolerance 10
 set setup_margin 10
 set hold_margin 8
 
@@ -95,7 +102,6 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # timing eco
-set port_skew_tolerance 10
 set hold_delay_buffer BUFx2_ASAP7_75t_R
 set bus_launch_bypass 3
 set eco_slew_margin 10

@@ -111,10 +111,32 @@ dict for {name gate} $gates {
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_cell_moves
 
-# port register skew
-# the hdr_slot registers are the top's only registers on port paths of clk, and the port budgets count
-# from the mean arrival of clk's registers, which the tree left them well ahead of. each gets pad buffers
-# ahead of its clock pin until it is near that mean
+# register groups
+# the tree was balanced on placement estimates, and routed it leaves some groups of the top 50 ps ahead
+# of the rest. groups ahead of the top's own mean by more than the tolerance are padded to it, and the axi
+# groups likewise. the partitions' registers are not the goal here, since this session of two corners
+# reads the trunk 25 ps faster at the slow corner than a session of one, as sign-off has
+source flow/clock_groups.tcl
+set clock_group_pads [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_group_pad_*]]
+set arrivals {}
+dict for {key pins} [clock_groups clk] {
+    foreach pin $pins {
+        set time [slow_clock_arrival $pin clk]
+        if {$time ne ""} {
+            lappend arrivals $time
+        }
+    }
+}
+if {![llength $arrivals]} {
+    error "eco: no register of clk has an arrival"
+}
+set top_goal [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "eco: top registers of clk at %.1f ps" $top_goal]
+balance_clock_groups clk $top_goal $clock_group_tolerance {}
+balance_clock_groups s_axi_aclk $top_goal $clock_group_tolerance {}
+
+# port registers
+# their clock pins were padded to the mean of clk's registers in the clock tree stage
 proc slow_arrival {pin} {
     with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
     if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
@@ -123,43 +145,14 @@ proc slow_arrival {pin} {
     expr {($early + $late) / 2}
 }
 
-set total 0.0
-set count 0
-foreach pin [all_registers -clock clk -clock_pins] {
-    if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
-    set total [expr {$total + [slow_arrival $pin]}]
-    incr count
-}
-if {!$count} {
-    error "eco: no register of clk has an arrival"
-}
-set goal [expr {$total / $count}]
 set port_clock_pins {}
-foreach start [get_fanin -to [get_ports {hdr_slot[*]}] -startpoints_only] {
+foreach start [get_fanin -to [get_ports $port_registers] -startpoints_only] {
     if {[string match */CLK [get_full_name $start]]} {
         lappend port_clock_pins $start
     }
 }
 if {![llength $port_clock_pins]} {
-    error "eco: no registers drive hdr_slot"
-}
-set pads 0
-foreach pin $port_clock_pins {
-    set name [get_full_name $pin]
-    set start [slow_arrival $pin]
-    set now $start
-    set step 0.0
-    set added 0
-    while {$goal - $now > max($port_skew_tolerance, $step / 2) && $added < 20} {
-        lassign [[$block findInst [file dirname $name]] getLocation] x y
-        insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $name] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_clock_pad_[incr pads] -net_name eco_clock_pad_net_$pads
-        incr added
-        set now [slow_arrival [get_pins $name]]
-        set step [expr {($now - $start) / $added}]
-    }
-    puts [format "eco: %s from %.1f to %.1f ps with %d buffers, goal %.1f ps" $name $start $now $added $goal]
+    error "eco: no registers drive $port_registers"
 }
 
 # hold

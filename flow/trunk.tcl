@@ -61,22 +61,28 @@ foreach {first second} $ends {
     lappend pair_y [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
 }
 set split_y [expr {([lindex $pair_y 0] + [lindex $pair_y 1]) / 2}]
+
+# the common path comes down its own column east of the branches, since a wire beside one half of the
+# branches loads that half alone. run beside the pairs, it put u_pipe0 and u_pipe1 17 ps behind u_pipe2
+# and u_pipe3 at the fast corner
+set branch_x [expr {$margin_x - $trunk_column_gap / 2}]
+set common_x [expr {$margin_x + $trunk_column_gap / 2}]
 lassign [centre [[$block findBTerm clk] getBBox]] root_x root_y
 set root_y [expr {floor(([ord::dbu_to_microns [$core yMax]] - 2 * $row_height) / $row_height) * $row_height}]
 
 # buffers
 set trunk_nets {}
 set root [trunk_buffer clock_trunk_root $root_x $root_y]
-set split [trunk_buffer clock_trunk_split $margin_x $split_y]
+set split [trunk_buffer clock_trunk_split $branch_x $split_y]
 set pairs {}
 foreach y $pair_y index {0 1} {
-    lappend pairs [trunk_buffer clock_trunk_pair_$index $margin_x $y]
+    lappend pairs [trunk_buffer clock_trunk_pair_$index $branch_x $y]
 }
 set turns {}
 set feeds {}
 foreach end $ends index [lsearch -all $ends *] {
     lassign $end x y
-    lappend turns [trunk_buffer clock_trunk_turn_$index $margin_x $y]
+    lappend turns [trunk_buffer clock_trunk_turn_$index $branch_x $y]
     lappend feeds [trunk_buffer clock_trunk_feed_$index $x $y]
 }
 
@@ -92,17 +98,17 @@ foreach end $ends index [lsearch -all $ends *] {
 
 # common path
 # the path from the root to the split is shared by every branch, so its repeaters only keep its slew
-set length [expr {abs($margin_x - $root_x) + abs($root_y - $split_y)}]
+set length [expr {abs($common_x - $root_x) + abs($root_y - $split_y)}]
 set steps [expr {int(ceil($length / $trunk_repeater_reach))}]
 set driver $root
 for {set step 1} {$step < $steps} {incr step} {
     set along [expr {$length * $step / $steps}]
-    if {$along <= abs($margin_x - $root_x)} {
-        set x [expr {$root_x + ($margin_x > $root_x ? 1 : -1) * $along}]
+    if {$along <= abs($common_x - $root_x)} {
+        set x [expr {$root_x + ($common_x > $root_x ? 1 : -1) * $along}]
         set y $root_y
     } else {
-        set x $margin_x
-        set y [expr {$root_y - ($along - abs($margin_x - $root_x))}]
+        set x $common_x
+        set y [expr {$root_y - ($along - abs($common_x - $root_x))}]
         set y [expr {round($y / $row_height) * $row_height}]
     }
     set repeater [trunk_buffer clock_trunk_common_$step $x $y]
@@ -154,7 +160,7 @@ foreach inst [concat $root $split $pairs $turns $feeds $locals] {
 }
 set_dont_touch [get_nets $trunk_nets]
 puts [format "trunk: root at %.1f %.1f, split at %.1f %.1f, %d repeaters to the split, branch ends %s" $root_x $root_y \
-    $margin_x $split_y [expr {$steps - 1}] [join [lmap end $ends {format "%.1f/%.1f" {*}$end}] " "]]
+    $branch_x $split_y [expr {$steps - 1}] [join [lmap end $ends {format "%.1f/%.1f" {*}$end}] " "]]
 if {[info exists ::env(TRUNK_HOOK)]} {
     source $::env(TRUNK_HOOK)
 }

@@ -1,0 +1,161 @@
+# clock groups
+# a group is the set of registers behind one clock gate, or the registers that one net of a tree drives
+# without a gate between. the tree builder balances neither against the other, so each group is delayed
+# where its clock enters it until its mean arrival at the slow corner meets a goal
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc slow_clock_arrival {pin clock} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# chains
+# below a gate or a tree net with few sinks the tree builder strings buffers with one load each, about
+# 20 ps a stage, which left the channel stages of u_pipe0 and u_pipe1 up to 124 ps behind the mean. a
+# buffer whose input net has no other load and whose driver is another tree buffer is taken out
+proc collapse_clock_chains {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf* [$inst getName]]} continue
+            set input [$inst findITerm A]
+            set output [$inst findITerm Y]
+            if {$input eq "NULL" || $output eq "NULL"} continue
+            set net [$input getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+            set driver [clock_driver $net]
+            if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+            set loads [$output getNet]
+            foreach iterm [$loads getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $loads
+            incr removed
+            set changed 1
+            break
+        }
+    }
+    puts "clock groups: $removed single-load tree buffers taken out"
+    return $removed
+}
+
+# groups of a clock: key {gate NAME} or {net NAME}, value the registers' clock pins
+proc clock_groups {clock} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        set key [list net [$net getName]]
+        set walk $net
+        for {set level 0} {$level < 40} {incr level} {
+            set driver [clock_driver $walk]
+            if {$driver eq ""} break
+            set head [$driver getInst]
+            if {[string match ICG* [[$head getMaster] getName]]} {
+                set key [list gate [$head getName]]
+                break
+            }
+            set input [$head findITerm A]
+            if {$input eq "NULL"} break
+            set walk [$input getNet]
+        }
+        dict lappend groups $key $pin
+    }
+    return $groups
+}
+
+proc group_mean {pins clock} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set time [slow_clock_arrival $pin $clock]
+        if {$time ne ""} {
+            set total [expr {$total + $time}]
+            incr count
+        }
+    }
+    if {!$count} {
+        return ""
+    }
+    expr {$total / $count}
+}
+
+# pads a group until its mean meets the goal: a gate's group ahead of the gate's clock pin, a net's group
+# first by a strong buffer ahead of its registers and then by small buffers ahead of that one
+proc balance_clock_groups {clock goal tolerance estimate} {
+    set block [ord::get_db_block]
+    set added 0
+    set late 0
+    dict for {key pins} [clock_groups $clock] {
+        lassign $key kind name
+        eval $estimate
+        set start [group_mean $pins $clock]
+        if {$start eq ""} {
+            error "clock groups: no arrival in group $name of $clock"
+        }
+        if {$start > $goal + $tolerance} {
+            incr late
+            puts [format "clock groups: %s %s at %.1f ps, %.1f ps behind the goal" $kind $name $start [expr {$start - $goal}]]
+            continue
+        }
+        set now $start
+        set count 0
+        set step 0.0
+        if {$kind eq "gate"} {
+            set entry [list [get_pins $name/CLK]]
+            set anchor [$block findInst $name]
+        } else {
+            set entry [lmap pin $pins {get_pins [get_full_name $pin]}]
+            set anchor [$block findInst [get_full_name [[lindex $pins 0] instance]]]
+        }
+        lassign [$anchor getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        while {$goal - $now > max($tolerance, $step / 2) && $count < 20} {
+            set cell $::clock_pad_buffer
+            if {$kind eq "net" && $count == 0 && [llength $entry] > 1} {
+                set cell $::clock_group_buffer
+            }
+            set index [incr ::clock_group_pads]
+            set first [get_full_name [lindex $entry 0]]
+            insert_buffer -buffer_cell $cell -load_pins $entry -location $location \
+                -buffer_name clock_group_pad_$index -net_name clock_group_pad_net_$index
+            # the new buffer drives the first pin of the entry now, whatever number its name got
+            set pad [[clock_driver [[[$block findInst [file dirname $first]] findITerm [file tail $first]] getNet]] getInst]
+            set entry [list [get_pins [$pad getName]/A]]
+            incr count
+            eval $estimate
+            set now [group_mean $pins $clock]
+            set step [expr {($now - $start) / $count}]
+        }
+        incr added $count
+        if {$count} {
+            puts [format "clock groups: %s %s from %.1f to %.1f ps with %d buffers" $kind $name $start $now $count]
+        }
+    }
+    puts [format "clock groups: %s to %.1f ps, %d buffers added, %d groups behind the goal" $clock $goal $added $late]
+    return $added
+}
