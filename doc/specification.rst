@@ -521,8 +521,11 @@ Clock gates are instantiated through a wrapper, and ``test_mode`` forces every o
 Power and test
 --------------
 
-The partition grid uses M1 and M2 rails and M5 straps on a 2.7 um pitch over the SRAMs' M4 supply
-pins and across the channels, and the partition exposes its M5 straps as pins. The top grid is an
+The partition grid uses M1 and M2 rails and M5 straps on a 1.35 um pitch over the SRAMs' M4 supply
+pins and across the channels, and the partition exposes its M5 straps as pins. The partition's drop
+is mostly in the thin rails between straps at the large clock buffers, so the pitch sets it: 2.7 um
+gave 0.49% and 1.35 um gives 0.22% (run r08), while the straps still leave M5, which is the only
+layer over the SRAMs, at about a tenth of its capacity in use. The top grid is an
 M8 and M9 mesh on an 8 um pitch, so that two straps of each rail cross every bump pad, over M7
 straps (0.544 um on a 10.8 um pitch) and M6 straps (0.288 um on a 5.4 um pitch) that reach the
 partitions' M5 pins and the top's own rows, and each macro of the north strip gets its own M5
@@ -613,9 +616,16 @@ Partition outline
 
 The macro sizes are those of the ASAP7 platform's LEF views. ``fakeram_256x128`` is 16.72 x 84 um,
 ``fakeram7_256x32`` 8.36 x 42 um and ``fakeregfile_128x64`` 8.36 x 33.6 um. The plan estimated
-about 60,000 cells per partition. Synthesis of RTL fb27ef7 gives 18,889 cells (6,600 registers)
-at ``LANES = 2``, the top of the accepted range, and the routed partition holds 4,649 um2 of cells
-(run r03). The SRAMs, not the cells, therefore set the outline.
+about 60,000 cells per partition and 25,000 of the top's own. Synthesis of RTL fb27ef7 gives 18,889
+cells (6,600 registers) per partition and 8,272 of the top's own at ``LANES = 2``, the top of the
+accepted range, with every unit and all 142 SRAMs in. The datapath is SRAM-bound: a lane's walk is
+a register and a few gates of decode per level between two SRAMs, and the tables live in the SRAMs,
+so the logic is about a third of the estimate. The planned size is therefore corrected to the
+measured one, and the specification's planned cells are twice the first synthesis, 38,000 per
+partition and 17,000 for the top. No logic is added to reach the estimate. The routed partition
+holds 4,649 um2 of cells (run r03), so the SRAMs, not the cells, set the outline. The outlines are
+frozen at RTL freeze, 83,127 um2 per partition and 410,667 um2 for the top, and stand as goals on
+the die area.
 
 .. list-table::
    :header-rows: 1
