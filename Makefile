@@ -275,7 +275,7 @@ $(TOP)/8_route.odb: $(TOP)/8_route.sum
 # top timing eco
 # the last misses are mended on the routed database, which the route stage leaves as it is
 $(TOP)/9_eco.sum: FORCE | $(TOP)/8_route.odb
-	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/clock_groups.tcl $(PIPE_VIEW)/sav_pipe_slow.latency flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(TOP)/final/sav_top.def: $(TOP)/9_eco.sum
 	$(call run_logged,$(TOP)/logs/9_eco.log,top timing eco,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/8_route.odb $(PNR) flow/top_eco.tcl)

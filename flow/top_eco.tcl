@@ -111,30 +111,6 @@ dict for {name gate} $gates {
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_cell_moves
 
-# register groups
-# the tree was balanced on placement estimates, and routed it leaves some groups of the top 50 ps ahead
-# of the rest. groups ahead of the top's own mean by more than the tolerance are padded to it, and the axi
-# groups likewise. the partitions' registers are not the goal here, since this session of two corners
-# reads the trunk 25 ps faster at the slow corner than a session of one, as sign-off has
-source flow/clock_groups.tcl
-set clock_group_pads [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_group_pad_*]]
-set arrivals {}
-dict for {key pins} [clock_groups clk] {
-    foreach pin $pins {
-        set time [slow_clock_arrival $pin clk]
-        if {$time ne ""} {
-            lappend arrivals $time
-        }
-    }
-}
-if {![llength $arrivals]} {
-    error "eco: no register of clk has an arrival"
-}
-set top_goal [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "eco: top registers of clk at %.1f ps" $top_goal]
-balance_clock_groups clk $top_goal $clock_group_tolerance {}
-balance_clock_groups s_axi_aclk $top_goal $clock_group_tolerance {}
-
 # port registers
 # their clock pins were padded to the mean of clk's registers in the clock tree stage
 proc slow_arrival {pin} {
