@@ -111,10 +111,12 @@ $(PIPE)/7_global_route.odb: $(PIPE)/7_global_route.sum
 	$(call run_logged,$(PIPE)/logs/7_global_route.log,global route,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/6_cts.odb $(PNR) flow/global_route.tcl)
 
 $(PIPE)/8_route.sum: FORCE | $(PIPE)/7_global_route.odb
-	$(call stage_sum,$(PIPE)/7_global_route.odb flow/detail_route.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
+	$(call stage_sum,$(PIPE)/7_global_route.odb flow/detail_route.tcl flow/extract.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(PIPE)/final/sav_pipe.def: $(PIPE)/8_route.sum
 	$(call run_logged,$(PIPE)/logs/8_route.log,detailed route,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/7_global_route.odb $(PNR) flow/detail_route.tcl)
+	$(call run_logged,$(PIPE)/logs/8_extract.log,parasitics,env $(PIPE_ENV) $(PNR_HOOKS) $(PIPE_CORNER_LIBS) DEF_FILE=$(PIPE)/final/sav_pipe.def \
+		SPEF_STEM=$(PIPE)/final/sav_pipe REPORT_STEM=$(PIPE)/reports/8_route $(PNR) flow/extract.tcl)
 
 # placed partition
 # timing of the saved placement in a session of its own, on placement estimates and on trial routes
@@ -261,24 +263,29 @@ $(TOP)/6_cts.odb: $(TOP)/6_cts.sum
 	$(call run_logged,$(TOP)/logs/6_cts.log,top clock tree,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/5_place.odb $(PNR) flow/cts.tcl)
 
 $(TOP)/7_global_route.sum: FORCE | $(TOP)/6_cts.odb
-	$(call stage_sum,$(TOP)/6_cts.odb flow/global_route.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+	$(call stage_sum,$(TOP)/6_cts.odb flow/global_route.tcl flow/clock_groups.tcl $(PIPE_VIEW)/sav_pipe_slow.latency flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl tools/hooks/trunk.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(TOP)/7_global_route.odb: $(TOP)/7_global_route.sum
 	$(call run_logged,$(TOP)/logs/7_global_route.log,top global route,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/6_cts.odb $(PNR) flow/global_route.tcl)
 
 $(TOP)/8_route.sum: FORCE | $(TOP)/7_global_route.odb
-	$(call stage_sum,$(TOP)/7_global_route.odb flow/detail_route.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+	$(call stage_sum,$(TOP)/7_global_route.odb flow/detail_route.tcl flow/extract.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(TOP)/8_route.odb: $(TOP)/8_route.sum
 	$(call run_logged,$(TOP)/logs/8_route.log,top detailed route,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/7_global_route.odb $(PNR) flow/detail_route.tcl)
+	$(call run_logged,$(TOP)/logs/8_extract.log,top parasitics,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) DEF_FILE=$(TOP)/final/sav_top.def \
+		SPEF_STEM=$(TOP)/8_route REPORT_STEM=$(TOP)/reports/8_route $(PNR) flow/extract.tcl)
 
 # top timing eco
 # the last misses are mended on the routed database, which the route stage leaves as it is
 $(TOP)/9_eco.sum: FORCE | $(TOP)/8_route.odb
-	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/extract.tcl flow/clock_groups.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(TOP)/final/sav_top.def: $(TOP)/9_eco.sum
-	$(call run_logged,$(TOP)/logs/9_eco.log,top timing eco,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/8_route.odb $(PNR) flow/top_eco.tcl)
+	$(call run_logged,$(TOP)/logs/9_eco.log,top timing eco,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/8_route.odb \
+		ROUTE_SPEF_STEM=$(TOP)/8_route $(PNR) flow/top_eco.tcl)
+	$(call run_logged,$(TOP)/logs/9_extract.log,top parasitics,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) DEF_FILE=$(TOP)/final/sav_top.def \
+		SPEF_STEM=$(TOP)/final/sav_top REPORT_STEM=$(TOP)/reports/9_eco $(PNR) flow/extract.tcl)
 
 # top gds
 # the partition's own gds goes in with the standard cells

@@ -317,7 +317,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# a top whose groups are balanced again on global routes repairs hold only there
+if {![info exists partition_balance]} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -52,25 +52,6 @@ global_connect
 check_placement
 
 # final database
-# written before extraction, which drops the router's patches
 write_db $final/$::env(DESIGN).odb
 write_def $final/$::env(DESIGN).def
 write_verilog $final/$::env(DESIGN).v
-
-# parasitics
-# the platform has one set of extraction rules, so every corner's file holds the same extraction
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner {slow typical fast} {
-    write_spef $final/$::env(DESIGN).$corner.spef
-}
-
-# reports
-read_spef -corner slow $final/$::env(DESIGN).slow.spef
-read_spef -corner fast $final/$::env(DESIGN).fast.spef
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-report_checks -path_delay max -group_path_count 30 -fields {slew capacitance fanout} -digits 1 > $reports/8_route_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/8_route_hold.rpt

@@ -108,6 +108,7 @@ set eco_slew_margin 10
 # the flow reads the paths from the update bus into the channel stages about 29 ps more optimistic at the
 # slow corner than sign-off, so setup repair and the search for late bus launches aim at 40
 set eco_setup_margin 40
-# the flow's session of both corners reads the crossings from s_axi_aclk to clk 24 to 30 ps more
-# optimistic at the fast corner than sign-off, which loads one corner at a time, so hold cells aim at 40
-set eco_hold_margin 40
+# the timing eco reads parasitics extracted from the route stage's def, as sign-off does. with the
+# routing session's own extraction it read the crossings from s_axi_aclk to clk 37 ps more optimistic
+# at the fast corner than sign-off, and its hold cells aimed at 40 ps; now they aim at 10
+set eco_hold_margin 10

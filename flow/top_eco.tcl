@@ -24,10 +24,9 @@ set eco $::env(RESULT_DIR)/eco
 file mkdir $reports $final $eco
 
 # routed parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $eco/8_route.spef
-read_spef -corner slow $eco/8_route.spef
-read_spef -corner fast $eco/8_route.spef
+# extracted from the route stage's def, as sign-off extracts
+read_spef -corner slow $::env(ROUTE_SPEF_STEM).slow.spef
+read_spef -corner fast $::env(ROUTE_SPEF_STEM).fast.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -110,6 +109,28 @@ dict for {name gate} $gates {
 # ahead of the clock pads and hold cells, since setup repair takes out buffers
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_cell_moves
+
+# register groups
+# the tree was balanced on placement estimates, and the parasitics of the routed def leave some groups
+# and the axi tree ahead of the top's mean. groups ahead of it by more than the tolerance are padded to it
+source flow/clock_groups.tcl
+set clock_group_pads [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_group_pad_*]]
+set arrivals {}
+dict for {key pins} [clock_groups clk] {
+    foreach pin $pins {
+        set time [slow_clock_arrival $pin clk]
+        if {$time ne ""} {
+            lappend arrivals $time
+        }
+    }
+}
+if {![llength $arrivals]} {
+    error "eco: no register of clk has an arrival"
+}
+set top_goal [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "eco: top registers of clk at %.1f ps" $top_goal]
+balance_clock_groups clk $top_goal $clock_group_tolerance {}
+balance_clock_groups s_axi_aclk $top_goal $clock_group_tolerance {}
 
 # port registers
 # their clock pins were padded to the mean of clk's registers in the clock tree stage
@@ -240,23 +261,3 @@ check_placement
 write_db $final/$::env(DESIGN).odb
 write_def $final/$::env(DESIGN).def
 write_verilog $final/$::env(DESIGN).v
-
-# parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner {slow typical fast} {
-    write_spef $final/$::env(DESIGN).$corner.spef
-}
-
-# reports
-read_spef -corner slow $final/$::env(DESIGN).slow.spef
-read_spef -corner fast $final/$::env(DESIGN).fast.spef
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-foreach pin $port_clock_pins {
-    puts [format "eco: %s at %.1f ps" [get_full_name $pin] [slow_arrival $pin]]
-}
-report_checks -path_delay max -group_path_count 30 -fields {slew capacitance fanout} -digits 1 > $reports/9_eco_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/9_eco_hold.rpt
