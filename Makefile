@@ -116,7 +116,7 @@ $(PIPE)/8_route.sum: FORCE | $(PIPE)/7_global_route.odb
 $(PIPE)/final/sav_pipe.def: $(PIPE)/8_route.sum
 	$(call run_logged,$(PIPE)/logs/8_route.log,detailed route,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/7_global_route.odb $(PNR) flow/detail_route.tcl)
 	$(call run_logged,$(PIPE)/logs/8_extract.log,parasitics,env $(PIPE_ENV) $(PNR_HOOKS) $(PIPE_CORNER_LIBS) DEF_FILE=$(PIPE)/final/sav_pipe.def \
-		SPEF_STEM=$(PIPE)/final/sav_pipe REPORT_STEM=$(PIPE)/reports/8_route $(PNR) flow/extract.tcl)
+		SPEF_STEM=$(PIPE)/final/sav_pipe REPORT_STEM=$(PIPE)/reports/8_route $(EXTRACT) flow/extract.tcl)
 
 # placed partition
 # timing of the saved placement in a session of its own, on placement estimates and on trial routes
@@ -274,7 +274,7 @@ $(TOP)/8_route.sum: FORCE | $(TOP)/7_global_route.odb
 $(TOP)/8_route.odb: $(TOP)/8_route.sum
 	$(call run_logged,$(TOP)/logs/8_route.log,top detailed route,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/7_global_route.odb $(PNR) flow/detail_route.tcl)
 	$(call run_logged,$(TOP)/logs/8_extract.log,top parasitics,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) DEF_FILE=$(TOP)/final/sav_top.def \
-		SPEF_STEM=$(TOP)/8_route REPORT_STEM=$(TOP)/reports/8_route $(PNR) flow/extract.tcl)
+		SPEF_STEM=$(TOP)/8_route REPORT_STEM=$(TOP)/reports/8_route $(EXTRACT) flow/extract.tcl)
 
 # top timing eco
 # the last misses are mended on the routed database, which the route stage leaves as it is
@@ -285,7 +285,7 @@ $(TOP)/final/sav_top.def: $(TOP)/9_eco.sum
 	$(call run_logged,$(TOP)/logs/9_eco.log,top timing eco,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/8_route.odb \
 		ROUTE_SPEF_STEM=$(TOP)/8_route $(PNR) flow/top_eco.tcl)
 	$(call run_logged,$(TOP)/logs/9_extract.log,top parasitics,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) DEF_FILE=$(TOP)/final/sav_top.def \
-		SPEF_STEM=$(TOP)/final/sav_top REPORT_STEM=$(TOP)/reports/9_eco $(PNR) flow/extract.tcl)
+		SPEF_STEM=$(TOP)/final/sav_top REPORT_STEM=$(TOP)/reports/9_eco $(EXTRACT) flow/extract.tcl)
 
 # top gds
 # the partition's own gds goes in with the standard cells

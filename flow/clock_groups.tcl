@@ -159,3 +159,40 @@ proc balance_clock_groups {clock goal tolerance estimate} {
     puts [format "clock groups: %s to %.1f ps, %d buffers added, %d groups behind the goal" $clock $goal $added $late]
     return $added
 }
+
+# pads a whole tree at its port, ahead of every load of the port's net, until the mean of its registers
+# meets the goal, so that its groups keep their balance among themselves
+proc pad_clock_port {clock goal tolerance} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock] getNet]
+    set arrivals {}
+    dict for {key pins} [clock_groups $clock] {
+        lappend arrivals {*}$pins
+    }
+    set start [group_mean $arrivals $clock]
+    if {$start eq ""} {
+        error "clock groups: no register of $clock has an arrival"
+    }
+    set now $start
+    set count 0
+    set step 0.0
+    while {$goal - $now > max($tolerance, $step / 2) && $count < 20} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set anchor [[lindex [$net getITerms] 0] getInst]
+        lassign [$anchor getLocation] x y
+        set index [incr ::clock_group_pads]
+        insert_buffer -buffer_cell $::clock_pad_buffer -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_group_pad_$index -net_name clock_group_pad_net_$index
+        incr count
+        set now [group_mean $arrivals $clock]
+        set step [expr {($now - $start) / $count}]
+    }
+    puts [format "clock groups: %s at its port from %.1f to %.1f ps with %d buffers, goal %.1f ps" $clock $start $now $count $goal]
+    return $count
+}

@@ -8,9 +8,9 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 
 # parasitics of the written layout
-# the layout is read back from its def, as every later reader sees it. extracted in the routing
-# session from its own database instead, the long clock trunk nets of the top had 13 to 17% less
-# capacitance, and the trunk read 39 ps faster at the slow corner than in the def
+# the layout is read back from its def, as every later reader sees it, and extracted by the tool that
+# sign-off extracts with (see tools/README.rst). the routing session's own extraction read the top's
+# clock trunk 39 ps faster at the slow corner
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }

@@ -86,6 +86,7 @@ set trunk_layers M6:M7
 set trunk_stub 4.0
 set trunk_repeater_reach 230.0
 set trunk_column_gap 5.0
+set trunk_spacing 8
 # the hdr_slot registers are the top's only registers on port paths of clk
 set port_registers {hdr_slot[*]}
 # groups within this of the partitions' mean are left alone; a group of registers on one net is padded

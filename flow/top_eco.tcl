@@ -112,7 +112,8 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_cell_move
 
 # register groups
 # the tree was balanced on placement estimates, and the parasitics of the routed def leave some groups
-# and the axi tree ahead of the top's mean. groups ahead of it by more than the tolerance are padded to it
+# and the axi tree ahead of the top's mean. groups of clk ahead of it by more than the tolerance are
+# padded to it
 source flow/clock_groups.tcl
 set clock_group_pads [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_group_pad_*]]
 set arrivals {}
@@ -130,7 +131,9 @@ if {![llength $arrivals]} {
 set top_goal [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "eco: top registers of clk at %.1f ps" $top_goal]
 balance_clock_groups clk $top_goal $clock_group_tolerance {}
-balance_clock_groups s_axi_aclk $top_goal $clock_group_tolerance {}
+# the axi tree is padded as a whole, since its own groups are balanced among themselves and the paths
+# between them have no hold cells of the eco
+pad_clock_port s_axi_aclk $top_goal $clock_group_tolerance
 
 # port registers
 # their clock pins were padded to the mean of clk's registers in the clock tree stage

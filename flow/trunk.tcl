@@ -150,8 +150,11 @@ foreach turn $turns feed $feeds local $locals pin $pins index [lsearch -all $pin
     trunk_net clock_trunk_pin_$index $feed [list $pin]
 }
 # wide wires
-# the trunk's wires are long and a branch's delay is mostly wire, so they get twice the width and spacing
-create_ndr -name clock_trunk -width "$trunk_layers *2" -spacing "$trunk_layers *2"
+# the trunk's wires are long and a branch's delay is mostly wire, so they get twice the width. their
+# spacing keeps the signal wires that share the east margin far enough away that they add no load of
+# their own to one branch: at twice the spacing the north branches took 13 fF of coupling against 6 fF
+# on the south ones, and reached u_pipe0 and u_pipe1 15 ps after u_pipe2 and u_pipe3
+create_ndr -name clock_trunk -width "$trunk_layers *2" -spacing "$trunk_layers *$trunk_spacing"
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
