@@ -2,7 +2,8 @@ VERIFY = build/verify
 VERIFY_THREADS = 4
 
 .PHONY: scan-shift scan-shift-pipe scan-shift-top scan-shift-bad \
-	xcheck xcheck-rtl xcheck-synth xcheck-layout xcheck-bad equiv equiv-pipe equiv-top equiv-bad verify-bad
+	xcheck xcheck-rtl xcheck-synth xcheck-layout xcheck-bad equiv equiv-pipe equiv-top equiv-bad verify-bad \
+	equiv-eco equiv-eco-bad
 
 verify-bad: scan-shift-bad xcheck-bad equiv-bad flat-timing-bad
 
@@ -142,6 +143,30 @@ equiv-bad:
 		echo "equivalence passed a missing netlist"; exit 1; fi
 	@grep -E '^equiv sav_pipe' $(EQUIV_BAD)/missing.out
 	@echo "equivalence fails as it should"
+
+# revision equivalence
+# the revision partition's routed netlist against the patched rtl, with the revision synthesis' stages
+ECO_NETLIST ?= $(ECO_PIPE)/final/sav_pipe.v
+
+equiv-eco:
+	@env LEVEL=sav_pipe NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_PIPE_RTL)" LIB_FILES="$(PIPE_LIBS_SS)" CLOCKS=clk \
+		BLACKBOXES= STAGES=$(ECO_PIPE)/synth/stages SYNTH_SUM=$(ECO_PIPE)/synth/sav_pipe.sum WORK=$(VERIFY)/equiv/sav_pipe_eco \
+		BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(VERIFY_THREADS) EQUIV="$(EQUIV)" tclsh tools/equiv.tcl
+
+# one of the new state gates turned from AND to OR, and a missing netlist
+EQUIV_ECO_BAD = $(VERIFY)/equiv/eco_bad
+equiv-eco-bad:
+	@mkdir -p $(EQUIV_ECO_BAD)
+	@sed -f tests/cases/equiv_eco_and_to_or.sed $(ECO_NETLIST) > $(EQUIV_ECO_BAD)/sav_pipe.v
+	@if cmp -s $(ECO_NETLIST) $(EQUIV_ECO_BAD)/sav_pipe.v; then echo "the fault did not apply to $(ECO_NETLIST)"; exit 1; fi
+	@if $(MAKE) -s equiv-eco ECO_NETLIST=$(EQUIV_ECO_BAD)/sav_pipe.v VERIFY=$(EQUIV_ECO_BAD) > $(EQUIV_ECO_BAD)/gate.out 2>&1; then \
+		echo "equivalence passed a revision netlist with a wrong gate"; exit 1; fi
+	@grep -E '^equiv sav_pipe' $(EQUIV_ECO_BAD)/gate.out
+	@grep -q 'not equivalent (exit 1)' $(EQUIV_ECO_BAD)/gate.out
+	@if $(MAKE) -s equiv-eco ECO_NETLIST=$(EQUIV_ECO_BAD)/missing.v VERIFY=$(EQUIV_ECO_BAD) > $(EQUIV_ECO_BAD)/missing.out 2>&1; then \
+		echo "equivalence passed a missing revision netlist"; exit 1; fi
+	@grep -E '^equiv sav_pipe' $(EQUIV_ECO_BAD)/missing.out
+	@echo "revision equivalence fails as it should"
 
 # flat timing
 # the top with every partition's netlist and parasitics in place of its abstract, at SS and FF in mode
