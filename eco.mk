@@ -48,13 +48,17 @@ eco-route: $(ECO_PIPE)/final/sav_pipe.def
 
 $(ECO_PIPE)/9_eco.sum: FORCE | $(ECO_PIPE)/synth/sav_pipe.v
 	$(call stage_sum,$(ECO_BASE_DB) $(ECO_PIPE)/synth/sav_pipe.v flow/eco_state.tcl flow/sav_pipe.settings.tcl \
-		constraints/sav_pipe.func.sdc constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) \
-		$(LAYOUT_DONT_USE) $(ECO_REGISTERS))
+		flow/extract.tcl constraints/sav_pipe.func.sdc constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) \
+		$(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE) $(ECO_REGISTERS))
 $(ECO_PIPE)/final/sav_pipe.def: $(ECO_PIPE)/9_eco.sum
 	$(call run_logged,$(ECO_PIPE)/logs/9_eco.log,state eco,env $(PIPE_ENV) RESULT_DIR=$(ECO_PIPE) $(PIPE_LAYOUT_VARS) \
 		$(PIPE_CORNER_LIBS) INPUT_DB=$(ECO_BASE_DB) REVISION_NETLIST=$(ECO_PIPE)/synth/sav_pipe.v \
 		ECO_REGISTERS="$(ECO_REGISTERS)" $(PNR) flow/eco_state.tcl)
 	@grep -E '^eco: [0-9]+ (gates|cells|nets)' $(ECO_PIPE)/logs/9_eco.log
+	$(call run_logged,$(ECO_PIPE)/logs/9_extract.log,revision parasitics,env $(PIPE_ENV) $(PNR_HOOKS) $(PIPE_CORNER_LIBS) \
+		DEF_FILE=$(ECO_PIPE)/final/sav_pipe.def SPEF_STEM=$(ECO_PIPE)/final/sav_pipe REPORT_STEM=$(ECO_PIPE)/reports/9_eco \
+		$(EXTRACT) flow/extract.tcl)
+	@grep -E '^(worst slack|tns)' $(ECO_PIPE)/logs/9_extract.log
 
 # revision views
 # as the base partition's: one session a corner, from the func constraints without driving cells and derates
@@ -89,7 +93,8 @@ $(ECO_PIPE)/final/sav_pipe.gds: $(ECO_PIPE)/final/gds.sum
 	$(call gds_merge,$(ECO_PIPE),sav_pipe,$(PIPE_LEFS),$(STD_GDS))
 
 # top gds of the revision
-# the top's routed def is the base one, read through a link, with the revision partition's lef and gds
+# the top's routed def is the base one, with the revision partition's lef and gds. it is copied, not
+# linked, because sign-off compares the revision's def with the base def and refuses one file as both
 ECO_TOP_LEFS = $(STD_LEFS) $(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(ECO_VIEW)/sav_pipe.lef
 ECO_TOP_GDS = $(STD_GDS) $(ECO_PIPE)/final/sav_pipe.gds
 
@@ -98,7 +103,59 @@ eco-top-gds: $(ECO_TOP)/final/sav_top.gds
 $(ECO_TOP)/final/gds.sum: FORCE | $(ECO_VIEW)/sav_pipe.lef $(ECO_PIPE)/final/sav_pipe.gds
 	$(call stage_sum,$(TOP)/final/sav_top.def flow/gds.py $(ECO_TOP_LEFS) $(ECO_TOP_GDS),$(GDS_EMPTY))
 $(ECO_TOP)/final/sav_top.gds: $(ECO_TOP)/final/gds.sum
-	ln -sfn $(abspath $(TOP)/final/sav_top.def) $(ECO_TOP)/final/sav_top.def
+	rm -f $(ECO_TOP)/final/sav_top.def
+	cp $(TOP)/final/sav_top.def $(ECO_TOP)/final/sav_top.def
 	$(call gds_merge,$(ECO_TOP),sav_top,$(ECO_TOP_LEFS),$(ECO_TOP_GDS))
 
 eco-gds: eco-pipe-gds eco-abstract eco-top-gds
+
+# picture of the changed gates, selected, in the channel between the bucket pairs
+ECO_PICTURE_AREA = 326 8 360 38
+define eco_picture_script
+foreach lef {$(PIPE_LEFS)} { read_lef $$lef }
+read_def $(ECO_PIPE)/final/sav_pipe.def
+gui::select Inst eco_state_gate_* "" "" 1 -1
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area {$(ECO_PICTURE_AREA)} -resolution 0.03 $(abspath $(ECO_PIPE)/reports/9_eco.png)
+exit
+endef
+export eco_picture_script
+
+eco-picture: $(ECO_PIPE)/final/sav_pipe.def
+	@mkdir -p $(ECO_PIPE)/reports
+	@echo "$$eco_picture_script" > $(ECO_PIPE)/reports/9_eco_picture.tcl
+	$(call run_logged,$(ECO_PIPE)/logs/9_picture.log,layout picture,env QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash $(ECO_PIPE)/reports/9_eco_picture.tcl)
+
+# revision top views
+# the top's database is the base one, timed with the revision partition's view of each corner
+ECO_TOP_VIEW = $(ECO_TOP)/abstract
+
+.PHONY: eco-top-abstract handoff-eco
+.SECONDARY: $(PIPE_CORNERS:%=$(ECO_TOP_VIEW)/lib_%.sum)
+
+eco-top-abstract: $(PIPE_CORNERS:%=$(ECO_TOP_VIEW)/sav_top_%.lib)
+
+$(ECO_TOP_VIEW)/lib_%.sum: FORCE | $(TOP_VIEW)/view.sdc $(ECO_VIEW)/sav_pipe_%.lib
+	$(call stage_sum,$(TOP)/final/sav_top.def $(TOP)/final/sav_top.$*.spef $(TOP_VIEW)/view.sdc flow/abstract_lib.tcl \
+		constraints/scan_free.sdc $(ECO_VIEW)/sav_pipe_$*.lib,$(call std_libs,$(kit_$*)))
+$(ECO_TOP_VIEW)/sav_top_%.lib: $(ECO_TOP_VIEW)/lib_%.sum
+	$(call run_logged,$(ECO_TOP)/logs/11_abstract_$*.log,revision top view $*,env $(TOP_ENV) RESULT_DIR=$(ECO_TOP) CORNER=$* \
+		VIEW_SDC=$(TOP_VIEW)/view.sdc LIB_FILES="$(call std_libs,$(kit_$*)) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(ECO_VIEW)/sav_pipe_$*.lib" \
+		SPEF_FILE=$(TOP)/final/sav_top.$*.spef INPUT_DB=$(TOP)/final/sav_top.odb $(PNR) flow/abstract_lib.tcl)
+
+# revision hand-off
+# the top's lef, netlist and parasitics are the base ones, since the revision changes only the partition
+handoff-eco: eco-gds eco-top-abstract top-abstract
+	rm -rf $(HANDOFF)/revision
+	mkdir -p $(HANDOFF)/revision/gds $(HANDOFF)/revision/lef $(HANDOFF)/revision/lib $(HANDOFF)/revision/netlist \
+		$(HANDOFF)/revision/spef $(HANDOFF)/revision/sdc
+	cp $(ECO_PIPE)/final/sav_pipe.gds $(ECO_TOP)/final/sav_top.gds $(HANDOFF)/revision/gds/
+	cp $(ECO_VIEW)/sav_pipe.lef $(TOP_VIEW)/sav_top.lef $(HANDOFF)/revision/lef/
+	cp $(PIPE_CORNERS:%=$(ECO_VIEW)/sav_pipe_%.lib) $(PIPE_CORNERS:%=$(ECO_TOP_VIEW)/sav_top_%.lib) $(HANDOFF)/revision/lib/
+	cp $(ECO_PIPE)/final/sav_pipe.v $(TOP)/final/sav_top.v $(HANDOFF)/revision/netlist/
+	cp $(PIPE_CORNERS:%=$(ECO_PIPE)/final/sav_pipe.%.spef) $(PIPE_CORNERS:%=$(TOP)/final/sav_top.%.spef) $(HANDOFF)/revision/spef/
+	cp constraints/sav_pipe.func.sdc constraints/sav_pipe.shift.sdc constraints/sav_top.func.sdc constraints/sav_top.shift.sdc \
+		constraints/scan_free.sdc $(HANDOFF)/revision/sdc/
+	@ls -R $(HANDOFF)/revision

@@ -136,6 +136,39 @@ The partition's survivor is ``is_level`` stuck at 1 in the logic of ``is_other``
 the enable of a route result bank stuck high, which only adds reads that no lookup selects. Both
 are the survivors of the base revision, listed in the testbench's README.
 
+Layout
+------
+
+The revision is a script stage on the base partition's routed database, which stays as it is.
+``make eco-synth`` synthesizes the patched RTL only as a source of gates. ``make eco-route``
+(``flow/eco_state.tcl``) copies the fan-in cones of ``u_state.state[0]`` and ``u_state.state[1]``
+from that netlist into the database, keeps every base gate that already has the same function on
+the same signals, removes the base gates that are left without a load, places the new gates
+beside the compare registers with every other cell locked, and reroutes only the changed nets.
+The DEF is then extracted as the base flow extracts its own. No flop is added, so clock leaves
+and scan chains stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``eco-route``
+     - ``build/eco/sav_pipe/final``: database, DEF, netlist and parasitics
+   * - ``eco-abstract``
+     - LEF and one Liberty view a corner in ``build/eco/sav_pipe/abstract``
+   * - ``eco-gds``
+     - the partition's GDS, its views, and the top's GDS with the base top layout
+   * - ``eco-picture``
+     - a picture of the changed gates
+   * - ``equiv-eco``, ``equiv-eco-bad``
+     - equivalence of the routed netlist with the patched RTL, and its check on a bad input
+
+Sign-off uses ``signoff/sav_pipe_eco.toml`` and ``signoff/sav_top_eco.toml``, each with the
+base limits, a [frozen] table against the base layout, and the limit of 150 cells added or
+moved as goals. The top's revision is the base top's layout with the revision partition's LEF,
+Liberty views and GDS. Figures and report lines are in run record r07.
+
 Misses and limits
 -----------------
 
@@ -154,3 +187,5 @@ Misses and limits
   data bit 29 stuck at 1 (no switch loads an invalid IPv6 route root), two terms of
   ``level_request`` stuck at 1 and a constant of ``busy_next`` in ``sav_pipe_update``.
 * The four-state simulator and the netlists were not run with the revision's bench.
+* The partition's revision passed every check of its sign-off run but ``record``, which needs a
+  row of its own in ``runs/signoff.csv``.

@@ -91,8 +91,8 @@ input_ns = [0.0, 4.0]
 [frozen]
 start = "build/sav_pipe/final/sav_pipe.def"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["FILLER_*", "_24999_", "_25003_", "_25004_", "_25005_", "_25006_", "_25007_", "load_slew9773"]
-reason = "the base gates of the old state logic, a slew buffer among them, had no load left after the change and were removed, and fill cells gave way to the new gates"
+except = ["_24999_", "_25003_", "_25004_", "_25005_", "_25006_", "_25007_", "load_slew9773"]
+reason = "the base gates of the old state logic drove only the two state registers, so they had no load left once the revision's gates drove those registers, and the stage removed them (a slew buffer among them)"
 
 [[goal]]
 figure = "cells_added"
