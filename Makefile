@@ -416,15 +416,16 @@ handoff: gds top-abstract
 	cp constraints/sav_pipe.func.sdc constraints/sav_pipe.shift.sdc constraints/sav_top.func.sdc constraints/sav_top.shift.sdc \
 		constraints/scan_free.sdc $(HANDOFF)/sdc/
 	@ls -R $(HANDOFF)
+	$(MAKE) handoff-eco
 
 # testbench
 include tb/bench.mk
 
 # continuous integration
 CI_OUT = build/ci
-.PHONY: ci ci-pipe-function ci-top-function ci-early ci-checks ci-route check-route check-bad-route signoff
+.PHONY: ci ci-eco ci-pipe-function ci-top-function ci-early ci-checks ci-route check-route check-bad-route signoff
 
-ci: ci-pipe-function ci-top-function ci-early ci-checks ci-route equiv
+ci: ci-pipe-function ci-top-function ci-early ci-checks ci-route equiv ci-eco
 
 ci-pipe-function:
 	signoff run signoff/sav_pipe.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sav_pipe_function
@@ -440,6 +441,13 @@ ci-checks: check-floorplan check-slvt check-bad-floorplan check-bad-slvt check-b
 
 ci-route: pipe-route top-eco check-route
 
+# the revision's patched bench and mutants, its layout stage on the routed partition and its equivalence
+ci-eco: eco-tree pipe-route
+	signoff run signoff/sav_pipe_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sav_pipe_eco_function
+	$(MAKE) eco-route
+	$(MAKE) equiv-eco
+	$(MAKE) equiv-eco-bad
+
 # routed timing and router markers, each listed in signoff/pending or absent
 check-route:
 	python3 scripts/check_route.py sav_pipe $(PIPE)/reports 8_route signoff/pending
@@ -454,9 +462,10 @@ check-bad-route:
 
 # the whole sign-off of both levels from a clean checkout, then the project's own scripts; every
 # step runs, and the target fails at the end if any of them failed
-signoff: gds
+signoff: gds eco-gds
 	@failed=""; \
 	for step in "signoff run signoff/sav_pipe.toml" "signoff run signoff/sav_top.toml" \
+		"signoff run signoff/sav_pipe_eco.toml" "signoff run signoff/sav_top_eco.toml" "$(MAKE) equiv-eco" "$(MAKE) eco-bench" \
 		"$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) flat-timing" "$(MAKE) equiv" \
 		"$(MAKE) check-floorplan" "$(MAKE) check-slvt" "$(MAKE) check-route" "$(MAKE) bench"; do \
 		echo "== $$step"; $$step || failed="$$failed\n  $$step"; \
