@@ -4,33 +4,32 @@ sav_pipe,bench_latency_cycles,34
 sav_pipe,bench_lookups_per_cycle,4
 sav_pipe,bench_sustained_lookups_per_cycle,3.5
 sav_pipe,bench_window_cycles,2159
-sav_pipe,cell_area_um2,4648.94
+sav_pipe,cell_area_um2,4762.95
 sav_pipe,core_area_um2,80551.5
 sav_pipe,die_area_um2,83126.7
 sav_pipe,excepted_endpoints,0
 sav_pipe,exceptions,5
-sav_pipe,hold_slack_ns,0.010119
+sav_pipe,hold_slack_ns,0.012554
 sav_pipe,period_ns,0.709
-sav_pipe,power_mw,241.579
-sav_pipe,setup_slack_ns,0.036651
+sav_pipe,power_mw,241.376
+sav_pipe,setup_slack_ns,0.040533
 sav_pipe,synth_cells,18889
 sav_pipe,timed_endpoints,35708
-sav_pipe,wire_length_um,521817
+sav_pipe,wire_length_um,522130
 sav_top,bench_cycles,15738
 sav_top,bench_latency_cycles,34
 sav_top,bench_lookups_per_cycle,4
 sav_top,bench_sustained_lookups_per_cycle,3.5
 sav_top,bench_window_cycles,2159
-sav_top,cell_area_um2,2669.42
+sav_top,cell_area_um2,2741.75
 sav_top,core_area_um2,404587
 sav_top,die_area_um2,410667
 sav_top,excepted_endpoints,32
 sav_top,exceptions,9
-sav_top,hold_slack_ns,-0.008931
+sav_top,hold_slack_ns,0.003109
 sav_top,max_delays_ns,0.709
 sav_top,period_ns,0.709
-sav_top,power_mw,1063.46
-sav_top,setup_slack_ns,-0.004418
-sav_top,synth_cells,8272
+sav_top,setup_slack_ns,0.004305
+sav_top,synth_cells,8269
 sav_top,timed_endpoints,16874
-sav_top,wire_length_um,347432
+sav_top,wire_length_um,347026
