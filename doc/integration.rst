@@ -204,34 +204,63 @@ constraints without their driving cells, with the routed clock tree's latency in
 Margins
 -------
 
+The figures are sign-off's on the databases of runs r07 and r08 (RTL fb27ef7, flow commit 3e3f74b),
+and flat timing's on the same databases. DRC margin is counted in markers beyond a stock block's.
+
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - level and revision
      - setup slack at SS
      - hold slack at FF
-     - static IR drop
-     - utilization
-     - run
-   * - ``sav_pipe``
-     - +36.7 ps
-     - +10.1 ps
-     - 0.49% (limit 0.5%)
-     - 62.5%
-     - r03, SIGNOFF PASS
-   * - ``sav_top``
-     - -16.1 ps
-     - -16.9 ps
-     - 22.6% (limit 2.5%)
-     - 84.2% of the die in macros and cells
-     - r04, not signed off
-   * - flat
-     - +4.9 ps
-     - -4.0 ps
-     - 
-     - 
-     - flat timing on the r04 databases
+     - static IR drop, VDD / VSS
+     - DRC
+     - verdict
+   * - ``sav_pipe``, base
+     - +40.5 ps
+     - +12.6 ps
+     - 0.20 / 0.22% (limit 0.5%)
+     - 0
+     - SIGNOFF PASS
+   * - ``sav_pipe``, invalid-length
+     - +40.5 ps
+     - +12.5 ps
+     - 0.20 / 0.20% (limit 0.5%)
+     - 0
+     - every check but the record passed (run r07)
+   * - ``sav_top``, base
+     - +4.3 ps
+     - +3.1 ps
+     - 8.5 / 7.9% (limit 2.5%)
+     - 0
+     - not signed off: drop
+   * - ``sav_top``, invalid-length
+     - the base top's database with the revision's partition views
+     -
+     - 8.5 / 7.9% (limit 2.5%)
+     - 0
+     - not signed off: drop
+   * - flat, base
+     - -4.3 ps
+     - -10.5 ps
+     -
+     -
+     - fails on header inputs
 
-The partition's flow repairs hold with a margin of 15 ps, which cleared a 2 ps miss at FF that its
-own sign-off had found (run r03). The top is not signed off, so its
-margins are misses, and ``signoff/pending`` lists each with its cause.
+The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 0.28% of its share
+for later changes. The top's drop and flat timing are misses, and ``signoff/pending`` lists each with
+its cause. Flat timing reads the header inputs worse than the top does through the partition's views
+for two reasons: the north pair branch of the partition trunk reaches ``u_pipe0`` and ``u_pipe1``
+28 ps later at SS than the south one, and the views carry the partition's own clock latency without
+the 5% derate that flat timing applies to it. A chip that times the block flat must allow for both.
+
+Revisions
+---------
+
+The invalid-length revision changes only the next-state logic of the verdict state inside the
+partition: 14 gates added and 7 removed, none moved, no flop added, and the outline, pins, SRAM
+placement and clock tree of the base partition unchanged. Its views differ from the base ones only
+in the arcs through that logic. The top's database, netlist and parasitics are the base ones. The
+verdict's state field can then read 3 (invalid-length), and the action table and the counters use
+their existing rows for state 3. ``make handoff`` writes the base views to ``build/handoff`` and the
+revision's to ``build/handoff/revision``.

@@ -90,6 +90,46 @@ block's. Areas are the die's.
      - 0
      - 0
      - 410,667
+   * - r06
+     - ``sav_top``
+     - fb27ef7
+     - timing ECO, trial grid, not kept
+     - -1.4
+     - -1.6
+     - +3.5
+     - 0
+     - 0 (router)
+     - 410,670
+   * - r07
+     - ``sav_pipe`` revision
+     - fb27ef7 and ``eco/rtl.patch``
+     - sign-off, all but record
+     - +40.5
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 83,127
+   * - r08
+     - ``sav_pipe``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 83,127
+   * - r08
+     - ``sav_top``
+     - fb27ef7
+     - sign-off, failed (drop)
+     - +4.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 410,670
 
 Records
 -------
@@ -100,3 +140,8 @@ Records
 - ``r03_pipe_signoff.rst``: the routed partition through three sign-off runs to SIGNOFF PASS.
 - ``r04_top_signoff.rst``: the routed top and the causes of its failed sign-off.
 - ``r05_top_grid_eco.rst``: the top's grid with M6 and M7 straps and the timing ECO.
+- ``r06_top_grid.rst``: the top grid sized from a current budget, a trial that lowered the drop to
+  2.9% and 4.1% but cost setup, and is not kept.
+- ``r07_eco.rst``: the invalid-length revision mapped onto the routed partition.
+- ``r08_clock_balance.rst``: the partition's strap pitch, the top's clock groups and trunk, routed
+  parasitics, and the trunk branch skew that flat timing still reads.

@@ -13,24 +13,30 @@ port, the update journal and the packet counters.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +36.7 / +10.1 ps; `sav_top` -4.4 / -8.9 ps | r03, r05 |
-| flat timing across both levels | slack at least 0 | setup at SS -18.9 ps, hold at FF +6.6 ps | flat timing on the r05 databases |
+| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +4.3 / +3.1 ps | r08 |
+| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps | r07 |
+| flat timing across both levels | slack at least 0 | setup at SS -4.3 ps, hold at FF -10.5 ps | flat timing on the r08 databases |
 | latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, every run |
 | throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload |
 | partition utilization | 62% | 62.5% | r03 |
 | channels between partitions | at most 12 um | 10.26 um | r04, r05 |
 | SLVT share | at most 35% of cells | 7.0% (partition), 4.3% (top) | check-slvt on the placed r03 and r05 databases |
-| static IR drop | 0.5% partition, 2.5% top | 0.49%; 8.4% | r03, r05 |
-| DRC beyond a stock block's | none | 0; 0 | r03, r05 |
-| sign-off | SIGNOFF PASS at both levels | `sav_pipe` PASS; `sav_top` FAIL | r03, r05 |
+| static IR drop | 0.5% partition, 2.5% top | 0.22%; 8.5% | r08 |
+| DRC beyond a stock block's | none | 0; 0 | r08 |
+| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r07 |
+| ECO equivalent to its patched RTL | proved | proved | r07, `make equiv-eco` |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe` PASS; `sav_pipe` revision all but its record; `sav_top` FAIL | r07, r08 |
 
-The figures come from RTL commit fb27ef7. The design is not signed off: `sav_pipe` passes the whole
-sign-off, and `sav_top` fails on its static IR drop (8.4% against 2.5%), on setup (-4.4 ps on 12
-endpoints) and on hold at the header inputs of `u_pipe1` (-8.9 ps). Every open item stands in
-`signoff/pending` with its figure and cause, and `runs/` has the records.
+The base figures come from RTL commit fb27ef7 and flow commit 3e3f74b, and the revision's from the
+same RTL with `eco/rtl.patch`. The design is not signed off. `sav_pipe` passes the whole sign-off,
+and `sav_top` fails on its static IR drop (8.5% on VDD and 7.9% on VSS against 2.5%), which the
+revision's top shares because it keeps the base top's database. Flat timing misses by 4.3 ps of setup
+and 10.5 ps of hold on header inputs. Every open item stands in `signoff/pending` with its figure and
+cause, and `runs/` has the records. Release 1.0 is not made: the figures come from separate runs of
+each level on one build, not from one `make signoff` on a clean checkout, and that run is still to do.
 
-The RTL is frozen at commit fb27ef7. A later change to `rtl/` needs a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit fb27ef7. The invalid-length revision is a patch in `eco/` that make
+applies to a copy (`eco/README.rst`).
 
 ## Contents
 
@@ -57,8 +63,8 @@ tools named in `tools/README.rst`, with the ASAP7 platform under `$FLOW_HOME`. R
 | `make bench` | the twelve testbench runs in Verilator |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make gds` | both levels from synthesis to GDS, with the partition's abstract |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in `build/handoff` |
-| `make signoff` | the whole sign-off of both levels and the project's own scripts |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in `build/handoff`, and of the invalid-length revision in `build/handoff/revision` |
+| `make signoff` | the whole sign-off of both levels and both revisions, and the project's own scripts |
 | `make scan-shift xcheck flat-timing equiv` | scan shift, four-state check, flat timing and equivalence |
 | `make check-floorplan check-slvt check-route` | the floorplan and scan targets, the SLVT share, routed slack and router markers |
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the flow through detailed routing, the early sign-off, the own checks and equivalence |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the flow through detailed routing, the early sign-off, the own checks, equivalence, and the revision's bench, mutants, layout stage and equivalence |
