@@ -1,5 +1,7 @@
 include tools/tools.mk
 
+# the platforms of the installed flow, where the environment names none
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR = $(PLATFORM_DIR)/lef
