@@ -467,7 +467,7 @@ check-bad-route:
 signoff: gds eco-gds
 	@failed=""; \
 	for step in "signoff run signoff/sav_pipe.toml" "signoff run signoff/sav_top.toml" \
-		"signoff run signoff/sav_pipe_eco.toml" "signoff run signoff/sav_top_eco.toml" "$(MAKE) equiv-eco" "$(MAKE) eco-bench" \
+		"signoff run signoff/sav_pipe_eco.toml" "signoff run signoff/sav_top_eco.toml" "$(MAKE) equiv-eco" "$(MAKE) eco-bench" "$(MAKE) check-eco-top" \
 		"$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) flat-timing" "$(MAKE) equiv" \
 		"$(MAKE) check-floorplan" "$(MAKE) check-slvt" "$(MAKE) check-route" "$(MAKE) bench"; do \
 		echo "== $$step"; $$step || failed="$$failed\n  $$step"; \

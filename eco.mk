@@ -159,3 +159,18 @@ handoff-eco: eco-gds eco-top-abstract top-abstract
 	cp constraints/sav_pipe.func.sdc constraints/sav_pipe.shift.sdc constraints/sav_top.func.sdc constraints/sav_top.shift.sdc \
 		constraints/scan_free.sdc $(HANDOFF)/revision/sdc/
 	@ls -R $(HANDOFF)/revision
+
+# the revision's top layout against the base one
+# sign-off's frozen check refuses a final layout equal to its start, so this compares the two defs
+.PHONY: check-eco-top check-eco-top-bad
+check-eco-top:
+	@test -f $(ECO_TOP)/final/sav_top.def || { echo "check-eco-top: no $(ECO_TOP)/final/sav_top.def"; exit 1; }
+	@cmp -s $(TOP)/final/sav_top.def $(ECO_TOP)/final/sav_top.def || { echo "check-eco-top: the revision's top def differs from the base"; exit 1; }
+	@echo "check-eco-top: the revision's top def equals the base"
+
+# one coordinate moved in a copy
+check-eco-top-bad:
+	@mkdir -p $(ECO)/bad/final
+	@sed '0,/ PLACED ( [0-9]*/s// PLACED ( 1/' $(TOP)/final/sav_top.def > $(ECO)/bad/final/sav_top.def
+	@if $(MAKE) -s check-eco-top ECO_TOP=$(ECO)/bad; then echo "check-eco-top passed a changed def"; exit 1; fi
+	@echo "check-eco-top fails as it should"

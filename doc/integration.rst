@@ -227,7 +227,7 @@ and flat timing's on the same databases. DRC margin is counted in markers beyond
      - +12.5 ps
      - 0.20 / 0.20% (limit 0.5%)
      - 0
-     - every check but the record passed (run r07)
+     - SIGNOFF PASS (run r07)
    * - ``sav_top``, base
      - +4.3 ps
      - +3.1 ps

@@ -103,7 +103,7 @@ block's. Areas are the die's.
    * - r07
      - ``sav_pipe`` revision
      - fb27ef7 and ``eco/rtl.patch``
-     - sign-off, all but record
+     - sign-off, SIGNOFF PASS
      - +40.5
      - 0
      - +12.5

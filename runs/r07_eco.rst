@@ -48,7 +48,7 @@ no change.
 Figures
 -------
 
-Base figures are the base flow's on this database, whose drop figure is the base sign-off's.
+Base figures are the base flow's and the base sign-off's on this database (run r08).
 Revision figures are from the stage's extraction and from ``signoff run
 signoff/sav_pipe_eco.toml``.
 
@@ -59,10 +59,10 @@ signoff/sav_pipe_eco.toml``.
      - base
      - revision
    * - setup at SS, flow / sign-off
-     - +40.5 ps / not run again
+     - +40.5 / +40.5 ps
      - +40.5 / +40.5 ps
    * - hold at FF, flow / sign-off
-     - +13.0 ps / not run again
+     - +13.0 / +12.6 ps
      - +13.0 / +12.5 ps
    * - state[1] / state[0] setup at SS, sign-off
      - not recorded
@@ -82,17 +82,15 @@ The worst drop of the revision is at ``clock_macro_buffer_29`` (346.4, 86.1 um) 
 changed region. Inside the region (x 336 to 350 um, y 12 to 34 um) the drop is at most 0.09 mV
 on VDD and 0.10 mV on VSS, about 0.014% of the supply, against 1.42 mV at the worst point.
 
-Report lines of the partition's run::
+Report lines of the partition's recorded run::
 
-    SIGNOFF FAIL sav_pipe_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sav_pipe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     PASS  frozen       6 of 6 items passed
             note: placement: frozen.except allows 7 changes
     PASS  goals        cells_added 14 (at most 150), cells_moved 0 (at most 150), cells_added_or_moved 14 (at most 150)
-    PASS  equiv        6 of 6 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  lvs          7 of 7 items passed
-    ERROR record       0 of 1 items passed
-            error run: runs/signoff.csv has no row for sav_pipe_eco: run once with --record, and commit it
+
+An earlier run failed only ``record``, for want of a recorded row, and a first one failed
+``frozen`` on a ``FILLER_*`` entry of the except list that matched no change.
 
 The equivalence of the routed revision netlist with the patched RTL (``make equiv-eco``) passed
 in 18 s, and ``make equiv-eco-bad`` saw it fail on an AND of the new gates turned into an OR and
@@ -101,20 +99,23 @@ on a missing netlist.
 Top
 ---
 
-The top's revision run (``signoff/sav_top_eco.toml``, base top layout with the revision
-partition's views) was started on the first configuration, whose ``files.def`` was the base DEF
-itself. ``frozen`` stopped on it (``frozen.start is the final layout itself``), so the revision's
-top DEF is now a copy of the base DEF. Until the run ended, it passed lock, size, structure,
-equiv, design, rtl, coverage, bench, gatesim, crossings, placement, mutants and lvs. Its
-``levels`` check needs the partition's run to say PASS, which ``record`` prevents, and the base
-top's misses of ``signoff/pending`` are listed under ``sav_top`` only, so the top run cannot pass
-yet.
+The revision's top (``signoff/sav_top_eco.toml``) is the base top's routed database with the
+revision partition's LEF, Liberty views and GDS. Its recorded run::
+
+    SIGNOFF FAIL sav_top_eco (not signed off): 27 passed; failed: frozen, ir, levels
+    FAIL  ir           fail drop/VDD: 8.5221 % (at most 2.5), 59.7 mV at clock_macro_buffer_13 (392.31, 998.19)
+    ERROR frozen       error run: frozen.start is the final layout itself
+    FAIL  levels       fail sav_pipe: build/signoff/sav_pipe_eco/report.json says FAIL
+
+Slack, DRC, LVS, equivalence and the rest passed. The drop is the base top's, listed in
+``signoff/pending``. ``levels`` read a partition report of the earlier run, and passed once the
+recorded partition run's report stood in its place (``--only frozen,levels,goals``). ``frozen``
+refuses a final layout equal to its start, and the revision's top def is a copy of the base one,
+so ``make check-eco-top`` compares the two defs instead, and sees a changed copy fail. That item
+stays in ``signoff/pending`` as a fault of the check.
 
 Open
 ----
 
-* ``record`` fails until the run is made once with ``--record`` and its row of
-  ``runs/signoff.csv`` is committed.
 * The sign-off command's DRC deck ran on 172 of the partition's 858 windows.
-* The base partition's timing sign-off was not run again on this database. The rows of
-  ``runs/signoff.csv`` for ``sav_pipe`` (+36.7 / +10.1 ps) are from an earlier base database.
+* The top's revision run was not made again after its partition report was replaced.

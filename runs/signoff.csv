@@ -16,6 +16,24 @@ sav_pipe,setup_slack_ns,0.040533
 sav_pipe,synth_cells,18889
 sav_pipe,timed_endpoints,35708
 sav_pipe,wire_length_um,522130
+sav_pipe_eco,bench_cycles,15738
+sav_pipe_eco,bench_latency_cycles,34
+sav_pipe_eco,bench_lookups_per_cycle,4
+sav_pipe_eco,bench_sustained_lookups_per_cycle,3.5
+sav_pipe_eco,bench_window_cycles,2159
+sav_pipe_eco,cell_area_um2,4763.78
+sav_pipe_eco,cells_added_or_moved,14
+sav_pipe_eco,core_area_um2,80551.5
+sav_pipe_eco,die_area_um2,83126.7
+sav_pipe_eco,excepted_endpoints,0
+sav_pipe_eco,exceptions,5
+sav_pipe_eco,hold_slack_ns,0.012475
+sav_pipe_eco,period_ns,0.709
+sav_pipe_eco,power_mw,241.377
+sav_pipe_eco,setup_slack_ns,0.040533
+sav_pipe_eco,synth_cells,19406
+sav_pipe_eco,timed_endpoints,35708
+sav_pipe_eco,wire_length_um,522166
 sav_top,bench_cycles,15738
 sav_top,bench_latency_cycles,34
 sav_top,bench_lookups_per_cycle,4
@@ -33,3 +51,21 @@ sav_top,setup_slack_ns,0.004305
 sav_top,synth_cells,8269
 sav_top,timed_endpoints,16874
 sav_top,wire_length_um,347026
+sav_top_eco,bench_cycles,15738
+sav_top_eco,bench_latency_cycles,34
+sav_top_eco,bench_lookups_per_cycle,4
+sav_top_eco,bench_sustained_lookups_per_cycle,3.5
+sav_top_eco,bench_window_cycles,2159
+sav_top_eco,cell_area_um2,2741.75
+sav_top_eco,core_area_um2,404587
+sav_top_eco,die_area_um2,410667
+sav_top_eco,excepted_endpoints,32
+sav_top_eco,exceptions,9
+sav_top_eco,hold_slack_ns,0.003109
+sav_top_eco,max_delays_ns,0.709
+sav_top_eco,period_ns,0.709
+sav_top_eco,power_mw,1067.01
+sav_top_eco,setup_slack_ns,0.004305
+sav_top_eco,synth_cells,8269
+sav_top_eco,timed_endpoints,16874
+sav_top_eco,wire_length_um,347026

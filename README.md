@@ -25,7 +25,7 @@ port, the update journal and the packet counters.
 | DRC beyond a stock block's | none | 0; 0 | r08 |
 | ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r07 |
 | ECO equivalent to its patched RTL | proved | proved | r07, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe` PASS; `sav_pipe` revision all but its record; `sav_top` FAIL | r07, r08 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe` PASS; `sav_pipe` revision PASS; `sav_top` FAIL | r07, r08 |
 
 The base figures come from RTL commit fb27ef7 and flow commit 3e3f74b, and the revision's from the
 same RTL with `eco/rtl.patch`. The design is not signed off. `sav_pipe` passes the whole sign-off,
