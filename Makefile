@@ -311,7 +311,7 @@ top-route-picture: $(TOP)/final/sav_top.def
 		DEF_FILE=$(TOP)/final/sav_top.def IMAGE_FILE=$(abspath $(TOP)/reports/8_route.png) RESOLUTION=0.5 openroad -exit -no_splash flow/picture.tcl)
 
 top-bump-sources: $(TOP)/final/sav_top.def
-	@python3 scripts/bump_sources.py $<
+	python3 scripts/bump_sources.py $< signoff/sav_top.toml signoff/sav_top_eco.toml
 
 # both levels
 # the partition is routed, its views are written from the routed database, and the top is built on them

@@ -719,11 +719,15 @@ Supply bumps
 The specification assumes that each rail's bumps lie on a 50 um square grid, VDD and VSS offset by
 half a pitch in both directions, which is a typical fine flip-chip pitch over dense logic. The
 chip's bump map replaces this assumption once it is known. Measured from the die's south-west
-corner, VDD bumps are at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, which
-gives 168 VDD and 160 VSS bumps and about 5.2 mA per VDD bump (estimate), and the measured
-workload power of run r04, 1,063 mW, about 9 mA per bump. Each bump is taken as a
-16 um pad, and the drop analysis feeds the rail at every point where one of its M9 straps crosses a
-pad, since a single point per bump on the thin M9 would overstate the drop.
+corner, VDD bumps are at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um. Over the
+409.86 x 1,001.97 um die that is 8 columns and 20 rows of each, 160 VDD and 160 VSS bumps, with the
+last VSS row on the north edge (y = 1,000 um). The estimate of 613 mW gives about 5.5 mA per bump,
+and the measured workload power of run r04, 1,063 mW, about 9.5 mA. Each bump is taken as a 16 um
+pad, and the drop analysis feeds the rail at every point where one of its M9 straps crosses a pad,
+since a single point per bump on the thin M9 would overstate the drop. A strap that ends under a pad,
+as the M9 straps do under the north edge's VSS row, is fed at its end. The feed points are written
+into the top's sign-off configurations by ``scripts/bump_sources.py`` from the routed DEF
+(``make top-bump-sources``).
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
