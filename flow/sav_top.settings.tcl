@@ -34,23 +34,30 @@ set tap_distance 25
 set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
+set strap_pitch 2.7
 set strap_offset 0.3
-set ladder_width 0.288
+# the drop analysis feeds each partition's current at the middle row of its M5 pins. M6 straps of
+# 0.544 um take 16 plain V5 cuts at each pin, where 0.288 um took two bar cuts that the analysis counts as
+# one cut each, and M7 straps every 5.4 um halve the M6 run from a pin to its riser
+set ladder_width 0.544
 set ladder_spacing 0.096
 set ladder_pitch 5.4
 set ladder_offset 2.7
 set riser_width 0.544
 set riser_spacing 0.544
-set riser_pitch 10.8
-set riser_offset 5.4
-# a bump pad is 16 um wide, so a mesh pitch of 8 um puts two straps of each rail under every pad
-set mesh_width 1.6
-set mesh_spacing 1.6
-set mesh_pitch 8.0
+set riser_pitch 5.4
+set riser_offset 2.7
+# a bump pad is 16 um wide, so a mesh pitch of 6 um puts two or three straps of each rail under every pad
+set mesh_width 1.92
+set mesh_spacing 1.08
+set mesh_pitch 6.0
 set mesh_offset 5.0
 set partition_halo 1.0
 set macro_strap_pitch 2.16
+# the rows between two register files are 5.94 um wide, and their clock buffers sit at both ends beside the
+# macros' clock pins. with the core's straps kept 0.2 um from a macro in place of 2 um, the rows get a
+# strap near each end
+set macro_grid_halo 0.2
 
 # scan
 set scan_groups {clk {32} s_axi_aclk {33}}
@@ -87,6 +94,9 @@ set trunk_stub 4.0
 set trunk_repeater_reach 230.0
 set trunk_column_gap 5.0
 set trunk_spacing 8
+# the split sits north of the middle between the pair buffers. the north half of the pairs net runs beside
+# the north strip's nets in the east margin, and on equal lengths the north pair came 19 ps later at SS
+set trunk_split_shift 22.4
 # the hdr_slot registers are the top's only registers on port paths of clk
 set port_registers {hdr_slot[*]}
 # groups within this of the partitions' mean are left alone; a group of registers on one net is padded
@@ -113,3 +123,9 @@ set eco_setup_margin 40
 # routing session's own extraction it read the crossings from s_axi_aclk to clk 37 ps more optimistic
 # at the fast corner than sign-off, and its hold cells aimed at 40 ps; now they aim at 10
 set eco_hold_margin 10
+# the partition's views leave out the derate of its own tree, about 13 ps of hold at the fast corner in
+# flat timing. header inputs keep that much over the hold margin, and get a delay cell (31 ps at the slow
+# corner) only where setup keeps its margin after it
+set header_ports {hdr_valid[*] hdr_key[*]}
+set view_inside_derate 15
+set hold_cell_slow_delay 31

@@ -176,7 +176,10 @@ proc pad_hold {paths} {
         set now $start
         set added 0
         while {$now < $::eco_hold_margin && $added < 6} {
-            lassign [[$block findInst [file dirname $name]] getLocation] x y
+            set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
             insert_buffer -buffer_cell $::hold_delay_buffer -load_pins [get_pins $name] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name eco_hold_[incr ::hold_buffers] -net_name eco_hold_net_$::hold_buffers
@@ -186,6 +189,53 @@ proc pad_hold {paths} {
         puts [format "eco: %s hold from %.1f to %.1f ps with %d buffers" $name $start $now $added]
     }
 }
+
+# hold cells on header inputs
+# the hold repair on global routes buffered some header inputs that the routed parasitics show with hold
+# to spare, and the partition's views leave out the derate of the tree inside the partition, which flat
+# timing applies. on a header input whose setup is under the margin, a hold cell of that repair is taken out
+# where the fast corner keeps the hold margin and that derate after it
+proc pin_arrival {pin side} {
+    set time [get_property [get_pins $pin] arrival_$side]
+    if {![string is double -strict $time]} {
+        error "eco: no arrival at $pin"
+    }
+    return $time
+}
+
+set recovered 0
+foreach port [get_ports $header_ports] {
+    set paths [find_timing_paths -path_delay max -from $port -corner slow]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $eco_setup_margin} continue
+    set cells {}
+    foreach point [get_property [lindex $paths 0] points] {
+        set pin [get_full_name [get_property $point pin]]
+        if {[regexp {^(hold\d+)/A$} $pin -> name]} {
+            lappend cells $name
+        }
+    }
+    foreach name $cells {
+        set inst [$block findInst $name]
+        set setup [get_property [lindex [find_timing_paths -path_delay max -through [get_pins $name/A] -corner slow] 0] slack]
+        set hold [fast_hold_slack [get_pins $name/A]]
+        set delay [expr {[pin_arrival $name/Y min] - [pin_arrival $name/A min]}]
+        if {$setup >= $eco_setup_margin || $hold - $delay < $eco_hold_margin + $view_inside_derate} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        lappend rerouted $input
+        incr recovered
+        puts [format "eco: %s on %s out, setup %.1f ps, hold %.1f ps less %.1f" $name [get_full_name $port] $setup $hold $delay]
+    }
+}
+puts "eco: $recovered hold cells out of header inputs"
 
 set hold_buffers 0
 set port_data_pins {}
@@ -210,6 +260,19 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hol
 pad_hold $stage_paths
 pad_hold [find_timing_paths -path_delay min -from [get_clocks s_axi_aclk] -to [get_clocks clk] -corner fast \
     -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+# header inputs into the partitions keep the derate of the tree inside the partition as hold margin, since
+# the views leave it out, where their setup keeps the margin with one more delay cell
+set header_paths {}
+foreach path [find_timing_paths -path_delay min -from [get_ports $header_ports] -corner fast \
+    -slack_max $view_inside_derate -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set setup [find_timing_paths -path_delay max -to $pin -corner slow]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] >= $eco_setup_margin + $hold_cell_slow_delay} {
+        lappend header_paths $path
+    }
+}
+set eco_hold_margin $view_inside_derate
+pad_hold $header_paths
 
 # legalize and reroute
 # only new and changed cells may move, and every net on a pin of one of them loses its wires

@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # the deck wants wider spacing between V6 cuts and between V8 cuts than the default via arrays give
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -39,7 +39,7 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 # srams and register files
 # their supply pins are M4 bars across the macro. the core's M5 pitch gave a register file one strap
 # a rail, so each macro gets its own M5 straps up to the core's M6
-define_pdn_grid -name srams -voltage_domains CORE -macro -default -halo $macro_halo
+define_pdn_grid -name srams -voltage_domains CORE -macro -default -halo $macro_grid_halo
 add_pdn_stripe -grid srams -layer M5 -width $strap_width -spacing $strap_spacing -pitch $macro_strap_pitch \
     -offset $strap_offset
 add_pdn_connect -grid srams -layers {M4 M5}

@@ -60,7 +60,7 @@ set pair_y {}
 foreach {first second} $ends {
     lappend pair_y [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
 }
-set split_y [expr {([lindex $pair_y 0] + [lindex $pair_y 1]) / 2}]
+set split_y [expr {([lindex $pair_y 0] + [lindex $pair_y 1]) / 2 + $trunk_split_shift}]
 
 # the common path comes down its own column east of the branches, since a wire beside one half of the
 # branches loads that half alone. run beside the pairs, it put u_pipe0 and u_pipe1 17 ps behind u_pipe2
