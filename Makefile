@@ -464,15 +464,37 @@ check-bad-route:
 
 # the whole sign-off of both levels from a clean checkout, then the project's own scripts; every
 # step runs, and the target fails at the end if any of them failed
-signoff: gds eco-gds
+# sign-off of both levels and both revisions, and the project's own checks
+# each revision's top reads its partition's report, so the two revisions run side by side, each partition
+# ahead of its top. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS = build/signoff_logs
+.PHONY: signoff-base signoff-revision signoff-own
+signoff-base:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; for config in sav_pipe sav_top; do \
+		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || status=1; \
+		tail -n 1 $(SIGNOFF_LOGS)/$$config.log; done; exit $$status
+signoff-revision:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; for config in sav_pipe_eco sav_top_eco; do \
+		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || status=1; \
+		tail -n 1 $(SIGNOFF_LOGS)/$$config.log; done; exit $$status
+
+# the project's own checks
+signoff-own:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	for step in "signoff run signoff/sav_pipe.toml" "signoff run signoff/sav_top.toml" \
-		"signoff run signoff/sav_pipe_eco.toml" "signoff run signoff/sav_top_eco.toml" "$(MAKE) equiv-eco" "$(MAKE) eco-bench" "$(MAKE) check-eco-top" \
+	for step in "$(MAKE) equiv-eco" "$(MAKE) eco-bench" "$(MAKE) check-eco-top" \
 		"$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) flat-timing" "$(MAKE) equiv" \
 		"$(MAKE) check-floorplan" "$(MAKE) check-slvt" "$(MAKE) check-route" "$(MAKE) bench"; do \
-		echo "== $$step"; $$step || failed="$$failed\n  $$step"; \
+		echo "== $$step" >> $(SIGNOFF_LOGS)/own.log; $$step >> $(SIGNOFF_LOGS)/own.log 2>&1 || failed="$$failed\n  $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then printf "failed:$$failed\n"; exit 1; fi
+	if [ -n "$$failed" ]; then printf "own checks failed:$$failed\n"; exit 1; fi; echo "own checks pass"
+
+signoff: gds eco-gds
+	rm -rf $(SIGNOFF_LOGS)
+	$(MAKE) -j3 -k signoff-base signoff-revision signoff-own
 
 include tools/verify.mk
 
