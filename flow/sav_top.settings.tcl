@@ -116,6 +116,10 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set hold_delay_buffer BUFx2_ASAP7_75t_R
 set bus_launch_bypass 3
 set eco_slew_margin 10
+# sign-off reads the slew of a long net over a partition about 13% above the flow, so nets over this at
+# any load get wires of twice the width on the layers that cross the partitions
+set wide_net_slew 270
+set wide_net_layers M6:M7
 # the flow reads the paths from the update bus into the channel stages about 29 ps more optimistic at the
 # slow corner than sign-off, so setup repair and the search for late bus launches aim at 40
 set eco_setup_margin 40

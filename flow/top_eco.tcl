@@ -274,6 +274,27 @@ foreach path [find_timing_paths -path_delay min -from [get_ports $header_ports] 
 set eco_hold_margin $view_inside_derate
 pad_hold $header_paths
 
+# wide nets
+# a net that crosses a partition can't be buffered on its way, and sign-off reads the slew of such a wire
+# about 13% over the flow's figure, which left one from a scan input on the south edge 3 ps over the limit.
+# nets with a load over the flow's own threshold get wires of twice the width and are routed again
+create_ndr -name wide_signal -width "$wide_net_layers *2"
+set_max_transition $wide_net_slew [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators}
+set widened {}
+foreach line [split $text "\n"] {
+    if {[llength $line] == 5 && [lindex $line 4] eq "(VIOLATED)" && [string is double -strict [lindex $line 3]]} {
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} continue
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $widened [$net getName]]} continue
+        assign_ndr -ndr wide_signal -net [$net getName]
+        dict set widened [$net getName] 1
+        lappend rerouted $net
+    }
+}
+puts "eco: [dict size $widened] nets widened for slew"
+
 # legalize and reroute
 # only new and changed cells may move, and every net on a pin of one of them loses its wires
 set after [cell_places]
