@@ -203,23 +203,26 @@ proc pin_arrival {pin side} {
     return $time
 }
 
-set recovered 0
-foreach port [get_ports $header_ports] {
-    set paths [find_timing_paths -path_delay max -from $port -corner slow]
-    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $eco_setup_margin} continue
+proc hold_cells_on {path} {
     set cells {}
-    foreach point [get_property [lindex $paths 0] points] {
-        set pin [get_full_name [get_property $point pin]]
-        if {[regexp {^(hold\d+)/A$} $pin -> name]} {
+    foreach point [get_property $path points] {
+        if {[regexp {^(hold\d+)/A$} [get_full_name [get_property $point pin]] -> name]} {
             lappend cells $name
         }
     }
+    return $cells
+}
+
+proc recover_hold_cells {cells hold_margin} {
+    set block [ord::get_db_block]
+    set removed 0
     foreach name $cells {
         set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
         set setup [get_property [lindex [find_timing_paths -path_delay max -through [get_pins $name/A] -corner slow] 0] slack]
         set hold [fast_hold_slack [get_pins $name/A]]
         set delay [expr {[pin_arrival $name/Y min] - [pin_arrival $name/A min]}]
-        if {$setup >= $eco_setup_margin || $hold - $delay < $eco_hold_margin + $view_inside_derate} continue
+        if {$setup >= $::eco_setup_margin || $hold - $delay < $hold_margin} continue
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm Y] getNet]
         foreach iterm [$output getITerms] {
@@ -230,12 +233,31 @@ foreach port [get_ports $header_ports] {
         }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
-        lappend rerouted $input
-        incr recovered
-        puts [format "eco: %s on %s out, setup %.1f ps, hold %.1f ps less %.1f" $name [get_full_name $port] $setup $hold $delay]
+        lappend ::rerouted $input
+        incr removed
+        puts [format "eco: %s out, setup %.1f ps, hold %.1f ps less %.1f" $name $setup $hold $delay]
+    }
+    return $removed
+}
+
+set recovered 0
+foreach port [get_ports $header_ports] {
+    set paths [find_timing_paths -path_delay max -from $port -corner slow]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $eco_setup_margin} {
+        incr recovered [recover_hold_cells [hold_cells_on [lindex $paths 0]] [expr {$eco_hold_margin + $view_inside_derate}]]
     }
 }
 puts "eco: $recovered hold cells out of header inputs"
+
+# the crossings from s_axi_aclk to clk carry chains of hold cells, and the routes of this stage moved their
+# setup by a few picoseconds either way, so those under the setup margin lose the hold cells they can spare
+set cells {}
+foreach path [find_timing_paths -path_delay max -from [get_clocks s_axi_aclk] -to [get_clocks clk] -corner slow \
+    -slack_max $eco_setup_margin -group_path_count 200 -endpoint_path_count 1] {
+    lappend cells {*}[hold_cells_on $path]
+}
+set recovered [recover_hold_cells [lsort -unique $cells] $eco_hold_margin]
+puts "eco: $recovered hold cells out of crossings"
 
 set hold_buffers 0
 set port_data_pins {}
@@ -275,10 +297,28 @@ set eco_hold_margin $view_inside_derate
 pad_hold $header_paths
 
 # wide nets
-# a net that crosses a partition can't be buffered on its way, and sign-off reads the slew of such a wire
-# about 13% over the flow's figure, which left one from a scan input on the south edge 3 ps over the limit.
-# nets with a load over the flow's own threshold get wires of twice the width and are routed again
+# a net whose pins lie within a partition's width on both sides of it can't be buffered on its way, and
+# sign-off reads the slew of such a wire about 13% over the flow's figure, which left one from a scan input
+# on the south edge 3 ps over the limit. such nets with a load over the flow's own threshold get wires of
+# twice the width and are routed again. nets in the margins are left alone, since rerouting them moved the
+# north strip's wires and cost the axi crossings setup
 create_ndr -name wide_signal -width "$wide_net_layers *2"
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partition_boxes [$inst getBBox]
+    }
+}
+proc crosses_partition {net} {
+    set box [$net getTermBBox]
+    foreach partition $::partition_boxes {
+        if {[$box yMin] <= [$partition yMin] && [$box yMax] >= [$partition yMax]
+            && [$box xMin] >= [$partition xMin] && [$box xMax] <= [$partition xMax]} {
+            return 1
+        }
+    }
+    return 0
+}
 set_max_transition $wide_net_slew [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators}
 set widened {}
@@ -288,6 +328,7 @@ foreach line [split $text "\n"] {
         if {$pin eq ""} continue
         set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $widened [$net getName]]} continue
+        if {![crosses_partition $net]} continue
         assign_ndr -ndr wide_signal -net [$net getName]
         dict set widened [$net getName] 1
         lappend rerouted $net
