@@ -1,7 +1,7 @@
 Erica-SAV integration notes
 ===========================
 
-Erica-SAV (``sav_top``) is a hard block of 410 x 1,030 um on ASAP7. It routes signals on M1 to M7
+Erica-SAV (``sav_top``) is a hard block of 409.86 x 1,001.97 um on ASAP7. It routes signals on M1 to M7
 and carries its power mesh on M8 and M9, so the chip routes nothing across its outline. Headers
 enter on the west edge and verdicts leave on the east edge, both in lane order from north to south.
 AXI4-Lite, clocks and resets are on the north edge, and scan and ``test_mode`` on the south edge.
@@ -204,8 +204,9 @@ constraints without their driving cells, with the routed clock tree's latency in
 Margins
 -------
 
-The figures are sign-off's on the databases of runs r07 and r08 (RTL fb27ef7, flow commit 3e3f74b),
-and flat timing's on the same databases. DRC margin is counted in markers beyond a stock block's.
+The figures are sign-off's in the release run r09, one ``make signoff`` on a clean checkout of commit
+f049120, and flat timing's on the same databases. DRC margin is counted in markers beyond a stock
+block's.
 
 .. list-table::
    :header-rows: 1
@@ -213,46 +214,46 @@ and flat timing's on the same databases. DRC margin is counted in markers beyond
    * - level and revision
      - setup slack at SS
      - hold slack at FF
-     - static IR drop, VDD / VSS
+     - static IR drop
      - DRC
      - verdict
    * - ``sav_pipe``, base
      - +40.5 ps
      - +12.6 ps
-     - 0.20 / 0.22% (limit 0.5%)
+     - 0.22% (limit 0.5%)
      - 0
      - SIGNOFF PASS
    * - ``sav_pipe``, invalid-length
      - +40.5 ps
      - +12.5 ps
-     - 0.20 / 0.20% (limit 0.5%)
+     - 0.20% (limit 0.5%)
      - 0
-     - SIGNOFF PASS (run r07)
+     - SIGNOFF PASS
    * - ``sav_top``, base
-     - +4.3 ps
-     - +3.1 ps
-     - 8.5 / 7.9% (limit 2.5%)
+     - +7.4 ps
+     - +2.7 ps
+     - 2.38% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - not signed off: drop
+     - not signed off: clock pin slew
    * - ``sav_top``, invalid-length
-     - the base top's database with the revision's partition views
-     -
-     - 8.5 / 7.9% (limit 2.5%)
+     - +7.4 ps
+     - +2.7 ps
+     - 2.38% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - not signed off: drop
+     - not signed off: clock pin slew, frozen
    * - flat, base
-     - -4.3 ps
-     - -10.5 ps
+     - -6.8 ps
+     - +2.7 ps
      -
      -
      - fails on header inputs
 
 The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 0.28% of its share
-for later changes. The top's drop and flat timing are misses, and ``signoff/pending`` lists each with
-its cause. Flat timing reads the header inputs worse than the top does through the partition's views
-for two reasons: the north pair branch of the partition trunk reaches ``u_pipe0`` and ``u_pipe1``
-28 ps later at SS than the south one, and the views carry the partition's own clock latency without
-the 5% derate that flat timing applies to it. A chip that times the block flat must allow for both.
+for later changes. The top keeps 0.1 to 0.3% of its drop share. Six clock pins of the top read 72.3 ps
+of slew at TT against 60 ps, and ``signoff/pending`` lists that and the other open items with their
+causes. The partition's views carry its own clock latency without the 5% derate that flat timing
+applies to it, so flat timing reads header inputs about 15 ps worse than the top does through the
+views. A chip that times the block flat must allow for that.
 
 Revisions
 ---------

@@ -500,8 +500,10 @@ The ``clk`` port drives a root buffer in the north strip, and one path runs from
 margin, where a small tree splits into four branches. Each branch climbs or drops the same
 distance along the margin to its partition's channel and runs the same distance along the channel
 to the buffer above the partition's ``clk`` pin, so every branch has the same buffers and the same
-wire, on M6 and M7 at twice the normal width. After extraction the four pins arrive within 3.2 ps
-of each other at SS and 2.8 ps at FF (run r04).
+wire, on M6 and M7 at twice the normal width. The split buffer stands 22.4 um north of the middle
+between the two pair buffers. The north half of the net from the split runs beside the north strip's
+nets in the east margin, and on equal lengths it reached the north pair 19 ps later at SS than the
+south one. After extraction the four pins arrive within 1 ps of each other at SS and at FF (run r09).
 Each partition builds its own tree from its north ``clk`` pin, and its timing views give that
 tree's latency, to which the top balances its own registers.
 
@@ -526,11 +528,12 @@ pins and across the channels, and the partition exposes its M5 straps as pins. T
 is mostly in the thin rails between straps at the large clock buffers, so the pitch sets it: 2.7 um
 gave 0.49% and 1.35 um gives 0.22% (run r08), while the straps still leave M5, which is the only
 layer over the SRAMs, at about a tenth of its capacity in use. The top grid is an
-M8 and M9 mesh on an 8 um pitch, so that two straps of each rail cross every bump pad, over M7
-straps (0.544 um on a 10.8 um pitch) and M6 straps (0.288 um on a 5.4 um pitch) that reach the
-partitions' M5 pins and the top's own rows, and each macro of the north strip gets its own M5
-straps on a 2.16 um pitch. Every via array between M6 and M7 and between M8 and M9 has its own cut
-pitch, because the default arrays break the V6 and V8 spacing rules. The M6 and M7 straps replace
+M8 and M9 mesh of 1.92 um straps on a 6 um pitch, so that two or three straps of each rail cross every
+bump pad, over M7 straps (0.544 um on a 5.4 um pitch) and M6 straps (0.544 um on a 5.4 um pitch) that
+reach the partitions' M5 pins and the top's own rows. The top's rows have M5 straps every 2.7 um, and
+each macro of the north strip gets its own M5 straps on a 2.16 um pitch, with the top's straps kept
+0.2 um from it. Every via array between M6 and M7 and between M8 and M9 has its own cut pitch (0.08 um
+and 0.114 um), because the default arrays break the V6 and V8 spacing rules. The M6 and M7 straps replace
 direct M5 to M8 via stacks, whose M6 landing pads broke the M6 width rule (run r04). The partition is fed over all its
 M5 pins, so its own drop is only that of its vias and rails. The static IR-drop limit of 3% per rail
 is shared out between the levels, because their drops add. The partition takes 0.5% and the top
@@ -712,6 +715,54 @@ The limit of 3% per rail is shared as 0.5% in the partition (3.5 mV at the typic
 0.70 V) and 2.5% at the top (17.5 mV). The top carries the whole die's current, about 0.88 A
 (estimate), from the bumps through M9 down to the partitions' M5 pins, while the partition's
 current only crosses its vias and rails.
+
+Top grid budget
+~~~~~~~~~~~~~~~
+
+The drop analysis runs at the typical corner with the sign-off power of each level: 241.4 mW for each
+partition and 78.9 mW for the top's own cells and macros (run r09), 1,044 mW in all, so each rail
+carries 1.49 A. Each partition draws 345 mA, which the analysis feeds in at the middle row of the
+partition's M5 pins, about 1.22 mA on each of its 282 pins of a rail. The top's own 113 mA is spread
+over the north strip, the channels and the margins. The 160 bumps of a rail carry 9.3 mA each on
+average. The analysis takes the kit's resistances: 0.463 ohm a square on M5, 0.380 on M6 and 0.401 on
+M7 to M9, 11.8 ohm a cut on V5, 8.2 on V6 and V7 and 6.3 on V8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - current
+     - drop (estimate)
+   * - bump to M9 and M8
+     - 1.92 um straps on a 6 um pitch, two or three of each rail under a 16 um pad
+     - 9.3 mA a bump, at most 8.9 mA in one M8 strap segment
+     - 1.5 mV
+   * - M8 to M7 and M7
+     - V7 arrays of 147 cuts, M7 0.544 um every 5.4 um
+     - at most 3.3 mA in one V7 cut
+     - 3 mV
+   * - M7 to M6 and M6
+     - V6 arrays at a 0.08 um cut pitch, M6 0.544 um every 5.4 um
+     - 4.9 mA a riser at the partitions' row, at most 6.6 mA in one V6 branch
+     - 4 mV
+   * - M6 to M5 pin
+     - 16 V5 cuts at each crossing
+     - 1.22 mA a pin
+     - 3 mV
+   * - sum at a partition's row
+     -
+     -
+     - 11.5 mV (1.6%)
+
+The sign-off analysis reads 8.3 to 15.1 mV at the partitions' rows on VDD and 8.9 to 15.6 mV on
+VSS, the most at ``u_pipe0`` and ``u_pipe3``. The worst drop is in the north strip, 16.7 mV (2.38%),
+at the clock buffers of the register files, which sit at the ends of 5.94 um rows between two
+register files and reach the grid through the M1 and M2 rails (about 28 ohm a micrometre) to the
+nearest M5 strap. The top's M5 straps therefore come within 0.2 um of a register file. The aim of
+2.0% is not reached at those buffers and at the two outer partitions, so the top keeps 0.1 to 0.3%
+of its 2.5% (run r09). The straps take about 24% of the M6 and M7 tracks, and the top's own signals cross a
+partition on at most 92 M7 tracks and about 30 M6 tracks.
 
 Supply bumps
 ~~~~~~~~~~~~

@@ -130,6 +130,26 @@ block's. Areas are the die's.
      - 0
      - 0
      - 410,670
+   * - r09
+     - ``sav_pipe``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 83,127
+   * - r09
+     - ``sav_top``
+     - fb27ef7
+     - sign-off, failed (clock pin slew)
+     - +7.4
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 410,667
 
 Records
 -------
@@ -145,3 +165,5 @@ Records
 - ``r07_eco.rst``: the invalid-length revision mapped onto the routed partition.
 - ``r08_clock_balance.rst``: the partition's strap pitch, the top's clock groups and trunk, routed
   parasitics, and the trunk branch skew that flat timing still reads.
+- ``r09_top_grid_trunk.rst``: the top grid from the drop analysis, the trunk split, the header and
+  crossing hold cells of the timing ECO, and the release run.

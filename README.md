@@ -11,29 +11,33 @@ port, the update journal and the packet counters.
 
 ## Targets
 
+The figures come from one `make signoff` on a clean checkout of commit f049120 (run r09), which rebuilt
+both levels and both revisions to GDS and ran the whole sign-off and the project's own checks.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +4.3 / +3.1 ps | r08 |
-| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps | r07 |
-| flat timing across both levels | slack at least 0 | setup at SS -4.3 ps, hold at FF -10.5 ps | flat timing on the r08 databases |
-| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, every run |
-| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload |
+| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +7.4 / +2.7 ps | r09 |
+| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's views +7.4 / +2.7 ps | r09 |
+| flat timing across both levels | slack at least 0 | setup at SS -6.8 ps, hold at FF +2.7 ps | r09 |
+| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r09 |
+| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r09 |
 | partition utilization | 62% | 62.5% | r03 |
-| channels between partitions | at most 12 um | 10.26 um | r04, r05 |
-| SLVT share | at most 35% of cells | 7.0% (partition), 4.3% (top) | check-slvt on the placed r03 and r05 databases |
-| static IR drop | 0.5% partition, 2.5% top | 0.22%; 8.5% | r08 |
-| DRC beyond a stock block's | none | 0; 0 | r08 |
-| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r07 |
-| ECO equivalent to its patched RTL | proved | proved | r07, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe` PASS; `sav_pipe` revision PASS; `sav_top` FAIL | r07, r08 |
+| channels between partitions | at most 12 um | 10.26 um | r04 |
+| SLVT share | at most 35% of cells | 7.1% (partition), 7.1% (top) | check-slvt, r09 |
+| static IR drop | 0.5% partition, 2.5% top | 0.22%; 2.38% VDD, 2.23% VSS | r09 |
+| DRC beyond a stock block's | none | 0; 0 | r09 |
+| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r09 |
+| ECO equivalent to its patched RTL | proved | proved | r09, `make equiv-eco` |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe` PASS, `sav_pipe_eco` PASS; `sav_top` and `sav_top_eco` FAIL (clock pin slew) | r09 |
 
-The base figures come from RTL commit fb27ef7 and flow commit 3e3f74b, and the revision's from the
-same RTL with `eco/rtl.patch`. The design is not signed off. `sav_pipe` passes the whole sign-off,
-and `sav_top` fails on its static IR drop (8.5% on VDD and 7.9% on VSS against 2.5%), which the
-revision's top shares because it keeps the base top's database. Flat timing misses by 4.3 ps of setup
-and 10.5 ps of hold on header inputs. Every open item stands in `signoff/pending` with its figure and
-cause, and `runs/` has the records. Release 1.0 is not made: the figures come from separate runs of
-each level on one build, not from one `make signoff` on a clean checkout, and that run is still to do.
+The design is not signed off, and release 1.0 is not made. Both partitions, base and revision, pass
+the whole sign-off. Both tops pass timing, drop, DRC and LVS, and fail on the slew of six clock pins at
+TT (72.3 ps against 60), where the timing ECO padded a clock group that spans about 200 um. In the same
+run the tops' drop items also failed on pending rows for the drop that the run itself shows met. Those
+rows were taken out in commit 641c00f while the tops ran, after sign-off had read the list. The revision's top also keeps its frozen
+item open, since sign-off refuses a final layout equal to its start. Flat timing misses by 6.8 ps of
+setup on header inputs. Every open item stands in `signoff/pending` with its figure and cause, and
+`runs/r09_top_grid_trunk.rst` has the release run.
 
 The RTL is frozen at commit fb27ef7. The invalid-length revision is a patch in `eco/` that make
 applies to a copy (`eco/README.rst`).
