@@ -85,7 +85,77 @@ proc clock_groups {clock} {
         }
         dict lappend groups $key $pin
     }
-    return $groups
+    if {![info exists ::clock_group_span]} {
+        return $groups
+    }
+    set placed {}
+    dict for {key pins} $groups {
+        lassign $key kind name
+        if {$kind eq "gate"} {
+            dict set placed $key $pins
+            continue
+        }
+        set parts [split_by_place $pins $::clock_group_span]
+        if {[llength $parts] == 1} {
+            dict set placed $key $pins
+            continue
+        }
+        set index 0
+        foreach part $parts {
+            dict set placed [list net "$name part [incr index]"] $part
+        }
+    }
+    return $placed
+}
+
+proc pin_place {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    lassign [$inst getLocation] x y
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc pins_center {pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [pin_place $pin] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+# place split
+# one buffer drives a net's group from the middle of its registers. a group taller or wider than the span
+# is cut at its widest gap along its longer side, since the west margin's status registers stack over
+# 108 um and their pad's net read 72 ps of slew at TT
+proc split_by_place {pins span} {
+    if {[llength $pins] < 2} {
+        return [list $pins]
+    }
+    set places [lmap pin $pins {list $pin {*}[pin_place $pin]}]
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span} {
+        return [list $pins]
+    }
+    set axis [expr {$width > $height ? 1 : 2}]
+    set places [lsort -real -index $axis $places]
+    set cut 1
+    set gap -1.0
+    for {set i 1} {$i < [llength $places]} {incr i} {
+        set step [expr {[lindex $places $i $axis] - [lindex $places [expr {$i - 1}] $axis]}]
+        if {$step > $gap} {
+            set gap $step
+            set cut $i
+        }
+    }
+    set first [lmap place [lrange $places 0 [expr {$cut - 1}]] {lindex $place 0}]
+    set second [lmap place [lrange $places $cut end] {lindex $place 0}]
+    concat [split_by_place $first $span] [split_by_place $second $span]
 }
 
 proc group_mean {pins clock} {
@@ -127,13 +197,12 @@ proc balance_clock_groups {clock goal tolerance estimate} {
         set step 0.0
         if {$kind eq "gate"} {
             set entry [list [get_pins $name/CLK]]
-            set anchor [$block findInst $name]
+            lassign [[$block findInst $name] getLocation] x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         } else {
             set entry [lmap pin $pins {get_pins [get_full_name $pin]}]
-            set anchor [$block findInst [get_full_name [[lindex $pins 0] instance]]]
+            set location [pins_center $pins]
         }
-        lassign [$anchor getLocation] x y
-        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         while {$goal - $now > max($tolerance, $step / 2) && $count < 20} {
             set cell $::clock_pad_buffer
             if {$kind eq "net" && $count == 0 && [llength $entry] > 1} {

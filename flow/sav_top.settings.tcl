@@ -103,6 +103,8 @@ set port_registers {hdr_slot[*]}
 # first by a buffer strong enough for a leaf net
 set clock_group_tolerance 8
 set clock_group_buffer BUFx12f_ASAP7_75t_SL
+# a net's group wider or taller than this, in um of half perimeter, gets a buffer for each part
+set clock_group_span 60
 set port_skew_tolerance 10
 set setup_margin 10
 set hold_margin 8
