@@ -204,8 +204,8 @@ constraints without their driving cells, with the routed clock tree's latency in
 Margins
 -------
 
-The figures are sign-off's in the release run r09, one ``make signoff`` on a clean checkout of commit
-f049120, and flat timing's on the same databases. DRC margin is counted in markers beyond a stock
+The figures are sign-off's in the release run r10, one ``make signoff`` on a clean checkout of commit
+bb45f81, and flat timing's on the same databases. DRC margin is counted in markers beyond a stock
 block's.
 
 .. list-table::
@@ -230,30 +230,38 @@ block's.
      - 0
      - SIGNOFF PASS
    * - ``sav_top``, base
-     - +7.4 ps
-     - +2.7 ps
-     - 2.38% VDD, 2.23% VSS (limit 2.5%)
+     - +13.0 ps
+     - +2.8 ps
+     - 2.40% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - not signed off: clock pin slew
+     - SIGNOFF PASS
    * - ``sav_top``, invalid-length
-     - +7.4 ps
-     - +2.7 ps
-     - 2.38% VDD, 2.23% VSS (limit 2.5%)
+     - +13.0 ps
+     - +2.8 ps
+     - 2.40% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - not signed off: clock pin slew, frozen
+     - open: frozen
    * - flat, base
-     - -6.8 ps
-     - +2.7 ps
+     - -12.3 ps
+     - -0.3 ps
      -
      -
      - fails on header inputs
 
 The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 0.28% of its share
-for later changes. The top keeps 0.1 to 0.3% of its drop share. Six clock pins of the top read 72.3 ps
-of slew at TT against 60 ps, and ``signoff/pending`` lists that and the other open items with their
-causes. The partition's views carry its own clock latency without the 5% derate that flat timing
-applies to it, so flat timing reads header inputs about 15 ps worse than the top does through the
-views. A chip that times the block flat must allow for that.
+for later changes. The top keeps 0.1 to 0.3% of its drop share, and its worst clock pin reads 33.0 ps
+of slew at TT against 60 ps. The revision's top passes every item but frozen, which sign-off does not
+run on a layout equal to its start. ``signoff/pending`` lists the open items with their causes.
+
+The partition's views carry its own clock latency without the 5% derate that flat timing applies to
+it, so flat timing reads the header inputs 8 to 14 ps worse in setup and 23 to 27 ps worse in hold than
+the top does through the views. Inside the partition each ``hdr_valid`` input has a narrow window
+between its setup into the update error flag and its hold into the lane's occupied flag, and two
+inputs miss in flat timing by up to 12.3 ps. A chip that times the block flat must allow for that.
+
+The SDC files source the sign-off command's constraint helper, which places each port budget at the
+mean clock arrival of the level's registers. A chip flow without it gives the same budgets with
+``-reference_pin`` on a register at that mean, or with the mean latency as clock latency of the budget.
 
 Revisions
 ---------

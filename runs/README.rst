@@ -150,6 +150,26 @@ block's. Areas are the die's.
      - 0
      - 0
      - 410,667
+   * - r10
+     - ``sav_pipe``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 83,127
+   * - r10
+     - ``sav_top``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +13.0
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 410,667
 
 Records
 -------
@@ -167,3 +187,5 @@ Records
   parasitics, and the trunk branch skew that flat timing still reads.
 - ``r09_top_grid_trunk.rst``: the top grid from the drop analysis, the trunk split, the header and
   crossing hold cells of the timing ECO, and the release run.
+- ``r10_clock_groups.rst``: the top's clock groups split by place, three attempts at flat timing on the
+  header inputs, and the release run.

@@ -11,33 +11,33 @@ port, the update journal and the packet counters.
 
 ## Targets
 
-The figures come from one `make signoff` on a clean checkout of commit f049120 (run r09), which rebuilt
-both levels and both revisions to GDS and ran the whole sign-off and the project's own checks.
+Release 1.0 is run r10: one `make signoff` on a clean checkout of commit bb45f81, which rebuilt both
+levels and both revisions to GDS and ran the whole sign-off and the project's own checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +7.4 / +2.7 ps | r09 |
-| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's views +7.4 / +2.7 ps | r09 |
-| flat timing across both levels | slack at least 0 | setup at SS -6.8 ps, hold at FF +2.7 ps | r09 |
-| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r09 |
-| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r09 |
-| partition utilization | 62% | 62.5% | r03 |
-| channels between partitions | at most 12 um | 10.26 um | r04 |
-| SLVT share | at most 35% of cells | 7.1% (partition), 7.1% (top) | check-slvt, r09 |
-| static IR drop | 0.5% partition, 2.5% top | 0.22%; 2.38% VDD, 2.23% VSS | r09 |
-| DRC beyond a stock block's | none | 0; 0 | r09 |
-| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r09 |
-| ECO equivalent to its patched RTL | proved | proved | r09, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe` PASS, `sav_pipe_eco` PASS; `sav_top` and `sav_top_eco` FAIL (clock pin slew) | r09 |
+| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +13.0 / +2.8 ps | r10 |
+| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's views +13.0 / +2.8 ps | r10 |
+| flat timing across both levels | slack at least 0 | setup at SS -12.3 ps, hold at FF -0.3 ps | r10 |
+| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r10 |
+| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r10 |
+| partition utilization | 62% | 61.5% placed | check-floorplan, r10 |
+| channels between partitions | at most 12 um | 10.26 um | check-floorplan, r10 |
+| SLVT share | at most 35% of cells | 7.1% (partition), 7.1% (top) | check-slvt, r10 |
+| static IR drop | 0.5% partition, 2.5% top | 0.22%; 2.40% VDD, 2.23% VSS | r10 |
+| clock pin slew at TT | at most 60 ps | 33.0 ps at the top | r10 |
+| DRC beyond a stock block's | none | 0; 0 | r10 |
+| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r10 |
+| ECO equivalent to its patched RTL | proved | proved | r10, `make equiv-eco` |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS; `sav_top_eco` OPEN (frozen) | r10 |
 
-The design is not signed off, and release 1.0 is not made. Both partitions, base and revision, pass
-the whole sign-off. Both tops pass timing, drop, DRC and LVS, and fail on the slew of six clock pins at
-TT (72.3 ps against 60), where the timing ECO padded a clock group that spans about 200 um. In the same
-run the tops' drop items also failed on pending rows for the drop that the run itself shows met. Those
-rows were taken out in commit 641c00f while the tops ran, after sign-off had read the list. The revision's top also keeps its frozen
-item open, since sign-off refuses a final layout equal to its start. Flat timing misses by 6.8 ps of
-setup on header inputs. Every open item stands in `signoff/pending` with its figure and cause, and
-`runs/r09_top_grid_trunk.rst` has the release run.
+The design is not signed off. The partition of both revisions and the base top pass the whole
+sign-off, and the revision's top passes every item but frozen, which stays open because sign-off 1.6d
+refuses a final layout equal to its start (the revision keeps the base top's database; `make
+check-eco-top` compares the two instead). Flat timing misses by 12.3 ps of setup and 0.3 ps of hold on
+`hdr_valid` inputs, whose window inside the partition is too narrow for the derate of the trunk. Every
+open item stands in `signoff/pending` with its figure and cause, and `runs/r10_clock_groups.rst` has
+the release run.
 
 The RTL is frozen at commit fb27ef7. The invalid-length revision is a patch in `eco/` that make
 applies to a copy (`eco/README.rst`).
