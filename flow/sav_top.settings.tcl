@@ -135,3 +135,8 @@ set eco_hold_margin 10
 set header_ports {hdr_valid[*] hdr_key[*]}
 set view_inside_derate 15
 set hold_cell_slow_delay 31
+# flat timing read the header inputs 8 to 14 ps under the flow's setup slack and 23 to 27 ps under its hold
+# slack in runs r09 and r10
+set header_setup_gap 12
+set header_hold_gap 25
+set header_margin 10

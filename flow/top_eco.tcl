@@ -30,6 +30,77 @@ read_spef -corner fast $::env(ROUTE_SPEF_STEM).fast.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# header input buffers
+# flat timing reads a header input's setup about 12 ps under the views' figure and its hold about 25 ps
+# under it (runs r09 and r10), and an input buffer of the regular flavor takes about 17 ps more than the
+# slvt one at the slow corner and 4 ps more at the fast one. a header input whose shorter side in those
+# terms is under the margin gets the flavor of input buffer that lengthens that side: slvt where setup
+# is shorter, regular where hold is. a swap that leaves the shorter side no longer is taken back. a cell
+# of another master loses its nets' parasitics in this session, so they are read again to judge
+proc header_window {port} {
+    set setup [find_timing_paths -from $port -path_delay max -corner slow]
+    set hold [find_timing_paths -from $port -path_delay min -corner fast]
+    if {![llength $setup] || ![llength $hold]} {
+        error "eco: no header path from [get_full_name $port]"
+    }
+    list [expr {[get_property [lindex $setup 0] slack] - $::header_setup_gap}] \
+        [expr {[get_property [lindex $hold 0] slack] - $::header_hold_gap}]
+}
+
+proc read_route_parasitics {} {
+    read_spef -corner slow $::env(ROUTE_SPEF_STEM).slow.spef
+    read_spef -corner fast $::env(ROUTE_SPEF_STEM).fast.spef
+}
+
+proc input_buffer {port} {
+    set sinks {}
+    foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    if {[llength $sinks] != 1 || ![string match BUF* [[[lindex $sinks 0] getMaster] getName]]} {
+        return ""
+    }
+    lindex $sinks 0
+}
+
+set swaps {}
+foreach port [get_ports $header_ports] {
+    lassign [header_window $port] setup hold
+    if {min($setup, $hold) >= $header_margin} continue
+    set buffer [input_buffer $port]
+    if {$buffer eq ""} {
+        puts "eco: [get_full_name $port] has no single input buffer, left as it is"
+        continue
+    }
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavor]} continue
+    set to [expr {$setup < $hold ? "SL" : "R"}]
+    if {$flavor eq $to} continue
+    $buffer swapMaster [[ord::get_db] findMaster $stem$to]
+    lappend swaps [list $port $buffer $master $to [expr {min($setup, $hold)}]]
+}
+if {[llength $swaps]} {
+    read_route_parasitics
+}
+set undone 0
+foreach swap $swaps {
+    lassign $swap port buffer master to start
+    lassign [header_window $port] setup hold
+    if {min($setup, $hold) > $start} {
+        puts [format "eco: %s input buffer %s -> %s, margins %.1f ps setup and %.1f ps hold from %.1f" \
+            [get_full_name $port] $master $to $setup $hold $start]
+        continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    incr undone
+}
+if {$undone} {
+    read_route_parasitics
+}
+puts "eco: [expr {[llength $swaps] - $undone}] header input buffers of another flavor, $undone taken back"
+
 proc cell_places {} {
     set places {}
     foreach inst [[ord::get_db_block] getInsts] {
