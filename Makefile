@@ -24,6 +24,9 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 # stage hash
 # a stage's .sum holds the hash of its inputs and settings and is rewritten only when they change, so a
 # stage is redone when the content of its inputs changes and never for their dates alone
+# a stage whose recipe fails loses its target, so that the next make runs it again
+.DELETE_ON_ERROR:
+
 define stage_sum
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
@@ -282,12 +285,18 @@ $(TOP)/8_route.odb: $(TOP)/8_route.sum
 # the last misses are mended on the routed database, which the route stage leaves as it is
 $(TOP)/9_eco.sum: FORCE | $(TOP)/8_route.odb
 	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/extract.tcl flow/clock_groups.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
-		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
+		constraints/scan_free.sdc tools/hooks/estimates.tcl flow/header_flat.tcl flow/header_apply.tcl $(PIPE)/final/sav_pipe.v \
+		$(PIPE)/final/sav_pipe.slow.spef $(PIPE)/final/sav_pipe.fast.spef,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(TOP)/final/sav_top.def: $(TOP)/9_eco.sum
 	$(call run_logged,$(TOP)/logs/9_eco.log,top timing eco,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/8_route.odb \
 		ROUTE_SPEF_STEM=$(TOP)/8_route $(PNR) flow/top_eco.tcl)
 	$(call run_logged,$(TOP)/logs/9_extract.log,top parasitics,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) DEF_FILE=$(TOP)/final/sav_top.def \
 		SPEF_STEM=$(TOP)/final/sav_top REPORT_STEM=$(TOP)/reports/9_eco $(EXTRACT) flow/extract.tcl)
+	$(call run_logged,$(TOP)/logs/9_header_flat.log,top header inputs in flat timing,env $(TOP_ENV) SLOW_LIB_FILES="$(call flat_libs,slow)" \
+		FAST_LIB_FILES="$(call flat_libs,fast)" TOP_NETLIST=$(TOP)/final/sav_top.v PIPE_NETLIST=$(PIPE)/final/sav_pipe.v \
+		TOP_SPEF_STEM=$(TOP)/final/sav_top PIPE_SPEF_STEM=$(PIPE)/final/sav_pipe SWAP_FILE=$(TOP)/eco/header_swaps.txt $(PNR) flow/header_flat.tcl)
+	$(call run_logged,$(TOP)/logs/9_header_apply.log,top header flavors,env $(TOP_ENV) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/final/sav_top.odb \
+		SWAP_FILE=$(TOP)/eco/header_swaps.txt $(PNR) flow/header_apply.tcl)
 
 # top gds
 # the partition's own gds goes in with the standard cells

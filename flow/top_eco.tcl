@@ -36,7 +36,8 @@ report_worst_slack -min -digits 1
 # slvt one at the slow corner and 4 ps more at the fast one. a header input whose shorter side in those
 # terms is under the margin gets the flavor of input buffer that lengthens that side: slvt where setup
 # is shorter, regular where hold is. a swap that leaves the shorter side no longer is taken back. a cell
-# of another master loses its nets' parasitics in this session, so they are read again to judge
+# of another master loses its nets' parasitics in this session, so they are read again to judge. these
+# are estimates: after extraction, header_flat.tcl settles each input on flat timing's own figures
 proc header_window {port} {
     set setup [find_timing_paths -from $port -path_delay max -corner slow]
     set hold [find_timing_paths -from $port -path_delay min -corner fast]
