@@ -204,9 +204,10 @@ constraints without their driving cells, with the routed clock tree's latency in
 Margins
 -------
 
-The figures are sign-off's in the release run r10, one ``make signoff`` on a clean checkout of commit
-bb45f81, and flat timing's on the same databases. DRC margin is counted in markers beyond a stock
-block's.
+The figures are sign-off's in the release run r11, one ``make signoff`` on a clean checkout of commit
+7d41f0a, and flat timing's on the same databases. DRC margin is counted in markers beyond a stock
+block's. The revision's top was not signed off in r11: its sign-off was stopped when the machine ran
+out of memory, so its row gives r10's figures on the same top database with the revision's views.
 
 .. list-table::
    :header-rows: 1
@@ -222,42 +223,43 @@ block's.
      - +12.6 ps
      - 0.22% (limit 0.5%)
      - 0
-     - SIGNOFF PASS
+     - SIGNOFF PASS (r11, also with ``--release``)
    * - ``sav_pipe``, invalid-length
      - +40.5 ps
      - +12.5 ps
      - 0.20% (limit 0.5%)
      - 0
-     - SIGNOFF PASS
+     - SIGNOFF PASS (r11)
    * - ``sav_top``, base
-     - +13.0 ps
-     - +2.8 ps
+     - +22.1 ps
+     - +2.6 ps
      - 2.40% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF PASS
+     - SIGNOFF PASS (r11)
    * - ``sav_top``, invalid-length
-     - +13.0 ps
-     - +2.8 ps
-     - 2.40% VDD, 2.23% VSS (limit 2.5%)
-     - 0
-     - open: frozen
+     - +13.0 ps (r10)
+     - +2.8 ps (r10)
+     - 2.40% VDD, 2.23% VSS (r10)
+     - 0 (r10)
+     - open: frozen (r10); not run to its end in r11
    * - flat, base
-     - -12.3 ps
-     - -0.3 ps
+     - +6.7 ps
+     - +2.6 ps
      -
      -
-     - fails on header inputs
+     - FLAT TIMING PASS (r11)
 
 The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 0.28% of its share
 for later changes. The top keeps 0.1 to 0.3% of its drop share, and its worst clock pin reads 33.0 ps
-of slew at TT against 60 ps. The revision's top passes every item but frozen, which sign-off does not
-run on a layout equal to its start. ``signoff/pending`` lists the open items with their causes.
+of slew at TT against 60 ps. ``signoff/pending`` lists the open items with their causes.
 
 The partition's views carry its own clock latency without the 5% derate that flat timing applies to
 it, so flat timing reads the header inputs 8 to 14 ps worse in setup and 23 to 27 ps worse in hold than
 the top does through the views. Inside the partition each ``hdr_valid`` input has a narrow window
-between its setup into the update error flag and its hold into the lane's occupied flag, and two
-inputs miss in flat timing by up to 12.3 ps. A chip that times the block flat must allow for that.
+between its setup into the update error flag and its hold into the lane's occupied flag. The top's
+flow therefore settles the flavors of the cells on each header input in flat timing
+(``flow/header_flat.tcl``); the narrowest margins left are +6.7 ps of setup and +2.6 ps of hold. A chip
+that moves the header inputs' timing at its level must time them flat.
 
 The SDC files source the sign-off command's constraint helper, which places each port budget at the
 mean clock arrival of the level's registers. A chip flow without it gives the same budgets with

@@ -170,6 +170,26 @@ block's. Areas are the die's.
      - 0
      - 0
      - 410,667
+   * - r11
+     - ``sav_pipe``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 83,127
+   * - r11
+     - ``sav_top``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +22.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 410,667
 
 Records
 -------
@@ -189,3 +209,5 @@ Records
   crossing hold cells of the timing ECO, and the release run.
 - ``r10_clock_groups.rst``: the top's clock groups split by place, three attempts at flat timing on the
   header inputs, and the release run.
+- ``r11_header_flavors.rst``: the header inputs settled in flat timing by the flavors of their top
+  cells, and the release run.
