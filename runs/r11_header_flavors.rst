@@ -106,3 +106,7 @@ Result
 
 Flat timing passes, and ``signoff/pending`` loses its row. The revision's top keeps its frozen row
 from r10 until a sign-off of it ends.
+
+Listed weakness: sign-off's mutants item passes at both levels but reports survivor 105,
+``rtl/sav_route_pick.sv:61``, ``bank == 2'(b)`` stuck at 1 in the result bank's SRAM enable. The bench
+has no test that kills it yet.
