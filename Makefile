@@ -362,9 +362,10 @@ check-floorplan: $(PIPE)/5_place.odb $(TOP)/5_place.odb
 check-floorplan-on:
 	$(call check_floorplan,pipe,$(PIPE_LEFS),$(DEF),flow/sav_pipe.settings.tcl,signoff/sav_pipe.limits.toml,$(CHECKS)/floorplan_on.log)
 
-check-slvt: $(PIPE)/5_place.odb $(TOP)/5_place.odb
-	python3 scripts/check_slvt.py $(PIPE)/5_place.def
-	python3 scripts/check_slvt.py $(TOP)/5_place.def
+# the share is read on the final layouts, after the tree, the hold repair and the top's flavor swaps
+check-slvt: $(PIPE)/final/sav_pipe.def $(TOP)/final/sav_top.def
+	python3 scripts/check_slvt.py $(PIPE)/final/sav_pipe.def
+	python3 scripts/check_slvt.py $(TOP)/final/sav_top.def
 
 # bad inputs
 # each check must fail on them, for the faults that they hold, and on a layout that is missing
@@ -383,6 +384,7 @@ check-bad-floorplan: $(PIPE)/5_place.odb
 
 check-bad-slvt:
 	@if python3 scripts/check_slvt.py tests/cases/slvt_heavy.def; then echo "check_slvt passed an SLVT-heavy layout"; exit 1; fi
+	@if python3 scripts/check_slvt.py tests/cases/slvt_filled.def; then echo "check_slvt passed an SLVT-heavy layout thinned by fill"; exit 1; fi
 	@if python3 scripts/check_slvt.py $(CHECKS)/missing.def; then echo "check_slvt passed a missing layout"; exit 1; fi
 	@echo "check_slvt fails as it should"
 

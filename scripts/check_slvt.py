@@ -6,6 +6,9 @@ LIMIT = 0.35
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 
+# fill and tap cells hold no logic and come in every flavor, so they are counted apart
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
 
 def main(path):
     try:
@@ -20,12 +23,16 @@ def main(path):
     declared = int(section.group(1))
     counts = {}
     macros = 0
+    physical = 0
     found = 0
     for line in section.group(2).splitlines():
         match = COMPONENT.match(line)
         if not match:
             continue
         found += 1
+        if PHYSICAL.match(match.group(2)):
+            physical += 1
+            continue
         flavour = FLAVOUR.search(match.group(2))
         if flavour:
             counts[flavour.group(1)] = counts.get(flavour.group(1), 0) + 1
@@ -41,7 +48,7 @@ def main(path):
     share = counts.get("SL", 0) / cells
     flavours = ", ".join(f"{name} {count}" for name, count in sorted(counts.items()))
     verdict = "PASS" if share <= LIMIT else "FAIL"
-    print(f"{verdict}: SLVT {100 * share:.1f}% of {cells} cells, limit {100 * LIMIT:.0f}% ({flavours}; {macros} macros)")
+    print(f"{verdict}: SLVT {100 * share:.1f}% of {cells} cells, limit {100 * LIMIT:.0f}% ({flavours}; {macros} macros, {physical} fill and tap cells left out)")
     return 0 if share <= LIMIT else 1
 
 
