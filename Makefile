@@ -475,20 +475,23 @@ check-bad-route:
 
 # the whole sign-off of both levels from a clean checkout, then the project's own scripts; every
 # step runs, and the target fails at the end if any of them failed
-# sign-off of both levels and both revisions, and the project's own checks
-# each revision's top reads its partition's report, so the two revisions run side by side, each partition
-# ahead of its top. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the partitions and the own checks run side by side, and the tops after them one at a time, since two
+# top sign-offs together outgrew the machine's 48 GB. each top reads its partition's report.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = build/signoff_logs
-.PHONY: signoff-base signoff-revision signoff-own
+.PHONY: signoff-base signoff-revision signoff-tops signoff-own
 signoff-base:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; for config in sav_pipe sav_top; do \
-		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || status=1; \
-		tail -n 1 $(SIGNOFF_LOGS)/$$config.log; done; exit $$status
+	@signoff run signoff/sav_pipe.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/sav_pipe.log 2>&1; \
+		status=$$?; tail -n 1 $(SIGNOFF_LOGS)/sav_pipe.log; exit $$status
 signoff-revision:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; for config in sav_pipe_eco sav_top_eco; do \
+	@signoff run signoff/sav_pipe_eco.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/sav_pipe_eco.log 2>&1; \
+		status=$$?; tail -n 1 $(SIGNOFF_LOGS)/sav_pipe_eco.log; exit $$status
+signoff-tops:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; for config in sav_top sav_top_eco; do \
 		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || status=1; \
 		tail -n 1 $(SIGNOFF_LOGS)/$$config.log; done; exit $$status
 
@@ -505,7 +508,8 @@ signoff-own:
 
 signoff: gds eco-gds
 	rm -rf $(SIGNOFF_LOGS)
-	$(MAKE) -j3 -k signoff-base signoff-revision signoff-own
+	@status=0; $(MAKE) -j3 -k signoff-base signoff-revision signoff-own || status=1; \
+		$(MAKE) signoff-tops || status=1; exit $$status
 
 include tools/verify.mk
 
