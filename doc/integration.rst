@@ -204,10 +204,10 @@ constraints without their driving cells, with the routed clock tree's latency in
 Margins
 -------
 
-The figures are sign-off's in the release run r11, one ``make signoff`` on a clean checkout of commit
-7d41f0a, and flat timing's on the same databases. DRC margin is counted in markers beyond a stock
-block's. The revision's top was not signed off in r11: its sign-off was stopped when the machine ran
-out of memory, so its row gives r10's figures on the same top database with the revision's views.
+The figures are sign-off's in the release run r12, one ``make signoff`` on a clean checkout of commit
+4e5f12e, and flat timing's on the same databases. DRC margin is counted in markers beyond a stock
+block's. The revision's top was signed off alone on the same build, after the run had stopped it for
+lack of memory.
 
 .. list-table::
    :header-rows: 1
@@ -221,33 +221,33 @@ out of memory, so its row gives r10's figures on the same top database with the 
    * - ``sav_pipe``, base
      - +40.5 ps
      - +12.6 ps
-     - 0.22% (limit 0.5%)
+     - 0.20% VDD, 0.22% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r11, also with ``--release``)
+     - SIGNOFF PASS (r12; with ``--release`` in r11)
    * - ``sav_pipe``, invalid-length
      - +40.5 ps
      - +12.5 ps
-     - 0.20% (limit 0.5%)
+     - 0.20% VDD, 0.20% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r11)
+     - SIGNOFF PASS (r12)
    * - ``sav_top``, base
      - +22.1 ps
      - +2.6 ps
      - 2.40% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF PASS (r11)
+     - SIGNOFF PASS (r12)
    * - ``sav_top``, invalid-length
-     - +13.0 ps (r10)
-     - +2.8 ps (r10)
-     - 2.40% VDD, 2.23% VSS (r10)
-     - 0 (r10)
-     - open: frozen (r10); not run to its end in r11
+     - +22.1 ps
+     - +2.6 ps
+     - 2.40% VDD, 2.23% VSS (limit 2.5%)
+     - 0
+     - SIGNOFF OPEN, frozen only (r12)
    * - flat, base
      - +6.7 ps
      - +2.6 ps
      -
      -
-     - FLAT TIMING PASS (r11)
+     - FLAT TIMING PASS (r12)
 
 The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 0.28% of its share
 for later changes. The top keeps 0.1 to 0.3% of its drop share, and its worst clock pin reads 33.0 ps

@@ -190,6 +190,26 @@ block's. Areas are the die's.
      - 0
      - 0
      - 410,667
+   * - r12
+     - ``sav_pipe``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 83,127
+   * - r12
+     - ``sav_top``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +22.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 410,667
 
 Records
 -------
@@ -211,3 +231,5 @@ Records
   header inputs, and the release run.
 - ``r11_header_flavors.rst``: the header inputs settled in flat timing by the flavors of their top
   cells, and the release run.
+- ``r12_release.rst``: the release run with the revision's top signed off alone after memory ran out,
+  the frozen item tried again, and the SLVT share read on the final layouts.

@@ -57,16 +57,16 @@ sav_top_eco,bench_latency_cycles,34
 sav_top_eco,bench_lookups_per_cycle,4
 sav_top_eco,bench_sustained_lookups_per_cycle,3.5
 sav_top_eco,bench_window_cycles,2159
-sav_top_eco,cell_area_um2,2841.83
+sav_top_eco,cell_area_um2,2837.12
 sav_top_eco,core_area_um2,404587
 sav_top_eco,die_area_um2,410667
 sav_top_eco,excepted_endpoints,32
 sav_top_eco,exceptions,9
-sav_top_eco,hold_slack_ns,0.002797
+sav_top_eco,hold_slack_ns,0.002646
 sav_top_eco,max_delays_ns,0.709
 sav_top_eco,period_ns,0.709
-sav_top_eco,power_mw,1066.8
-sav_top_eco,setup_slack_ns,0.013042
+sav_top_eco,power_mw,1066.79
+sav_top_eco,setup_slack_ns,0.022113
 sav_top_eco,synth_cells,8269
 sav_top_eco,timed_endpoints,16874
-sav_top_eco,wire_length_um,346639
+sav_top_eco,wire_length_um,346637

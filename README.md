@@ -11,32 +11,33 @@ port, the update journal and the packet counters.
 
 ## Targets
 
-Release 1.0 is run r11: one `make signoff` on a clean checkout of commit 7d41f0a, which rebuilt both
-levels and both revisions to GDS and ran the whole sign-off and the project's own checks.
+Release 1.0 is run r12: one `make signoff` on a clean checkout of commit 4e5f12e, which rebuilt both
+levels and both revisions to GDS and ran the whole sign-off and the project's own checks. The
+revision's top was stopped there by memory and signed off alone on the same build.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +22.1 / +2.6 ps | r11 |
-| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps (r11); `sav_top` with the revision's views +13.0 / +2.8 ps (r10) | r11, r10 |
-| flat timing across both levels | slack at least 0 | setup at SS +6.7 ps, hold at FF +2.6 ps | r11 |
-| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r11 |
-| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r11 |
-| partition utilization | 62% | 61.5% placed | check-floorplan, r11 |
-| channels between partitions | at most 12 um | 10.26 um | check-floorplan, r11 |
-| SLVT share | at most 35% of cells | 7.1% (partition), 7.1% (top), placed | check-slvt, r11 |
-| static IR drop | 0.5% partition, 2.5% top | 0.20% VDD, 0.22% VSS; 2.40% VDD, 2.23% VSS | r11 |
-| clock pin slew at TT | at most 60 ps | 33.0 ps at the top | r11 |
-| DRC beyond a stock block's | none | 0; 0 | r11 |
-| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r11 |
-| ECO equivalent to its patched RTL | proved | proved | r11, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS (r11; `sav_pipe` also with `--release`); `sav_top_eco` OPEN on frozen (r10), not run to its end in r11 | r11, r10 |
+| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +22.1 / +2.6 ps | r12 |
+| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's views +22.1 / +2.6 ps | r12 |
+| flat timing across both levels | slack at least 0 | setup at SS +6.7 ps, hold at FF +2.6 ps | r12 |
+| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r12 |
+| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r12 |
+| partition utilization | 62% | 61.5% placed | check-floorplan, r12 |
+| channels between partitions | at most 12 um | 10.26 um | check-floorplan, r12 |
+| SLVT share | at most 35% of cells | 15.5% (partition), 27.3% (top), final, fill and tap cells left out | check-slvt of 3916f4c on the r12 build |
+| static IR drop | 0.5% partition, 2.5% top | 0.20% VDD, 0.22% VSS; 2.40% VDD, 2.23% VSS | r12 |
+| clock pin slew at TT | at most 60 ps | 33.0 ps at the top | r12 |
+| DRC beyond a stock block's | none | 0; 0 | r12 |
+| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r12 |
+| ECO equivalent to its patched RTL | proved | proved | r12, `make equiv-eco` |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS (`sav_pipe` also with `--release` in r11); `sav_top_eco` SIGNOFF OPEN, frozen only | r12 |
 
 The design is not signed off. Both partitions and the base top pass the whole sign-off, and flat
-timing and every other own check pass. The revision's top stays open: in r10 it passed every item but
-frozen, which sign-off 1.6d refuses on a final layout equal to its start (the revision keeps the base
-top's database; `make check-eco-top` compares the two instead), and in r11 its sign-off was stopped
-when the machine ran out of memory, so its rows in `runs/signoff.csv` are still r10's. Every open item
-stands in `signoff/pending` with its cause, and `runs/r11_header_flavors.rst` has the release run.
+timing and every other own check pass. The revision's top stays open on frozen alone, which sign-off
+1.6d refuses on a final layout equal to its start: the revision keeps the base top's database, and
+`make check-eco-top` compares the two DEFs instead. `signoff run --release` was run for `sav_pipe`
+only. Every open item stands in `signoff/pending` with its cause, and `runs/r12_release.rst` has the
+release run.
 
 The RTL is frozen at commit fb27ef7. The invalid-length revision is a patch in `eco/` that make
 applies to a copy (`eco/README.rst`).
