@@ -229,7 +229,7 @@ lack of memory.
      - +12.5 ps
      - 0.20% VDD, 0.20% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r12)
+     - SIGNOFF PASS (r12, also with ``--release``)
    * - ``sav_top``, base
      - +22.1 ps
      - +2.6 ps

@@ -105,9 +105,10 @@ Result
 Not run or left open
 --------------------
 
-* ``signoff run --release`` of ``sav_top`` and ``sav_pipe_eco``. One of ``sav_top`` was started beside
-  the revision's top and stopped to leave it the memory. One of ``sav_pipe_eco`` had not ended when
-  this record was written. ``sav_pipe`` passed with ``--release`` in r11 on the same layout.
+* ``signoff run --release`` of ``sav_top``. One was started beside the revision's top and stopped to
+  leave it the memory. ``sav_pipe`` passed with ``--release`` in r11 on the same layout, and
+  ``sav_pipe_eco`` on this run's build (``SIGNOFF PASS sav_pipe_eco: 30 passed; not applicable:
+  antenna, rebuilt, levels, faults``).
 * Sign-off's mutants item passes at both levels but reports survivor 105, the enable of route result
   bank 2 stuck at 1 (``rtl/sav_route_pick.sv:61``). It only adds reads of that bank while another bank
   is read, and that bank's data is then never selected, so no port or register shows it. The bench
