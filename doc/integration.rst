@@ -235,7 +235,7 @@ lack of memory.
      - +2.6 ps
      - 2.40% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF PASS (r12)
+     - SIGNOFF PASS (r12, also with ``--release``)
    * - ``sav_top``, invalid-length
      - +22.1 ps
      - +2.6 ps

@@ -232,4 +232,5 @@ Records
 - ``r11_header_flavors.rst``: the header inputs settled in flat timing by the flavors of their top
   cells, and the release run.
 - ``r12_release.rst``: the release run with the revision's top signed off alone after memory ran out,
-  the frozen item tried again, and the SLVT share read on the final layouts.
+  the frozen item tried again, the SLVT share read on the final layouts, and the base top with
+  ``--release``.

@@ -102,13 +102,32 @@ Result
      - +22.1 / +2.6 ps
      - 2.40 / 2.23%
 
+Release bars at the top
+-----------------------
+
+``signoff run signoff/sav_top.toml --release -j 14 --out build/signoff_release/sav_top`` then ran
+alone on this run's build for 2 h 6 min. Its record item compared every figure with the rows of
+``runs/signoff.csv`` that this run wrote::
+
+    PASS  drc          3 of 3 items passed, 3393 s
+    PASS  ir           2 of 2 items passed, 5229 s
+    PASS  slack        42 of 42 items passed, 5514 s
+    PASS  routing      6 of 6 items passed, 7515 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sav_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So both partitions and the base top pass the release bars: ``sav_pipe`` in r11 on the same layout,
+``sav_pipe_eco`` and ``sav_top`` on this build (``SIGNOFF PASS sav_pipe_eco: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``). The revision's top cannot, since its frozen item is
+open. The frozen item was tried once more on this build with ``--only frozen`` while the release run went
+on, with the same message.
+
 Not run or left open
 --------------------
 
-* ``signoff run --release`` of ``sav_top``. One was started beside the revision's top and stopped to
-  leave it the memory. ``sav_pipe`` passed with ``--release`` in r11 on the same layout, and
-  ``sav_pipe_eco`` on this run's build (``SIGNOFF PASS sav_pipe_eco: 30 passed; not applicable:
-  antenna, rebuilt, levels, faults``).
+* No single ``make signoff`` has yet run all four configurations to their end. The serial order of
+  commit d23f112 has not been run as a whole, and would take about six hours on this machine, since
+  each top sign-off runs for about two hours and the two may not overlap.
 * Sign-off's mutants item passes at both levels but reports survivor 105, the enable of route result
   bank 2 stuck at 1 (``rtl/sav_route_pick.sv:61``). It only adds reads of that bank while another bank
   is read, and that bank's data is then never selected, so no port or register shows it. The bench

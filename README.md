@@ -30,13 +30,13 @@ revision's top was stopped there by memory and signed off alone on the same buil
 | DRC beyond a stock block's | none | 0; 0 | r12 |
 | ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r12 |
 | ECO equivalent to its patched RTL | proved | proved | r12, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS (with `--release`: `sav_pipe` in r11, `sav_pipe_eco` in r12); `sav_top_eco` SIGNOFF OPEN, frozen only | r12 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS, each also with `--release` (`sav_pipe` in r11, the others on the r12 build); `sav_top_eco` SIGNOFF OPEN, frozen only | r12 |
 
 The design is not signed off. Both partitions and the base top pass the whole sign-off, and flat
 timing and every other own check pass. The revision's top stays open on frozen alone, which sign-off
 1.6d refuses on a final layout equal to its start: the revision keeps the base top's database, and
 `make check-eco-top` compares the two DEFs instead. `signoff run --release` passed for both partitions and
-was not run to its end for `sav_top`. Every open item stands in `signoff/pending` with its cause, and `runs/r12_release.rst` has the
+for `sav_top`. Every open item stands in `signoff/pending` with its cause, and `runs/r12_release.rst` has the
 release run.
 
 The RTL is frozen at commit fb27ef7. The invalid-length revision is a patch in `eco/` that make
