@@ -239,9 +239,9 @@ Action rows are addressed by ``{peer, state}`` and cannot be copied. Each pipe h
 action writes of a batch in an overlay register file. A lookup that entered its lane after the
 lane's switch reads the overlay ahead of the action SRAM, and a lookup from before the switch reads
 the SRAM alone. When the last lookup from before the switch has left both lanes, the overlay drains
-into the action SRAM in idle slots. Two action writes to one row in a batch take two overlay
-entries, and the later one wins. A COMMIT whose journal holds more than eight action writes for one
-pipe is refused.
+into the action SRAM in idle slots. A second action write to a row in the same batch replaces the
+data of that row's overlay entry, so the later one wins. A COMMIT whose journal holds more than
+eight action writes for one pipe is refused, and repeated rows count as writes.
 
 ``upd_busy`` of a pipe falls when both lanes have switched and the overlay has drained. When every
 pipe's ``upd_busy`` is low, ``STATUS.busy`` falls and ``STATUS.done`` rises, and the journal count
