@@ -91,10 +91,10 @@ Verdicts checked in state 3 by ``make eco-bench`` (every run passed):
      - 21,701
      - 1,765
    * - ``counters``
-     - 3,708
+     - 98,330
      - 232
    * - ``busy_refusal``
-     - 62,426
+     - 100,820
      - 4,058
    * - ``core_reset``
      - 33,129
@@ -106,7 +106,7 @@ Verdicts checked in state 3 by ``make eco-bench`` (every run passed):
      - 50,348, 34,615, 8,804
      - 628, 230, 263
    * - ``family_split``, ``batch_atomic``
-     - 15,659, 58,468
+     - 27,153, 73,451
      - 0, 0
 
 Sign-off of the function checks (``--only design,bench,coverage,mutants``) on the revision's
@@ -186,6 +186,10 @@ Misses and limits
   ``overlay_room``), level SRAM enables stuck at 1, the valid bit of root 2 taken from update
   data bit 29 stuck at 1 (no switch loads an invalid IPv6 route root), two terms of
   ``level_request`` stuck at 1 and a constant of ``busy_next`` in ``sav_pipe_update``.
+  Since the base cases write action rows twice and commit each root invalid with its live
+  pointer, the draw of seed 2 passes with 30 of 30 and 17 of 20. Its survivors are a level SRAM
+  enable and a route result bank enable stuck at 1, and ``entry_full & is_level`` stuck at 1 in
+  ``level_request``.
 * The four-state simulator and the netlists were not run with the revision's bench.
 * The partition's revision passed every check of its sign-off run but ``record``, which needs a
   row of its own in ``runs/signoff.csv``.

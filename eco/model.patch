@@ -86,13 +86,13 @@
  
  from sav_model import (  # noqa: E402
 -    INVALID, JOURNAL_ENTRIES, NOT_FOUND, OVERLAY_ENTRIES, PIPES, VALID, Batch, System, ipv6, lookup_state,
--    pack_key, unpack_key,
+-    pack_key, popcount, unpack_key,
 +    INVALID, INVALID_LENGTH, JOURNAL_ENTRIES, NOT_FOUND, OVERLAY_ENTRIES, PIPES, VALID, Batch, System, ipv6,
-+    lookup_state, pack_key, unpack_key,
++    lookup_state, pack_key, popcount, unpack_key,
  )
  from tables import V4, V6  # noqa: E402
  import tables  # noqa: E402
-@@ -412,7 +412,7 @@
+@@ -443,7 +443,7 @@
      batch = Batch(case.system, case.rng)
      logical = build(case, batch, {1: v6, 0: v4})
      per_pipe_actions(batch, case.rng, [1, 2], [NOT_FOUND, VALID])
@@ -101,7 +101,7 @@
      case.load(batch, logical)
      case.write(STATUS, BUSY | DONE)
      case.read(STATUS, DONE, BUSY | DONE)
-@@ -424,6 +424,7 @@
+@@ -455,6 +455,7 @@
      case.drain()
      child_decode(case)
      deep_buckets(case)
@@ -109,7 +109,7 @@
      for index in sample_counters(case, [1, 2, 5]):
          case.counter(index)
      case.end()
-@@ -557,7 +558,7 @@
+@@ -588,7 +589,7 @@
              changes = [(lookup_state(memory, f, a), lookup_state(memory, f, a, loose=(pair, entry)))
                         for f, a in addresses]
              told.append(sorted(set(c for c in changes if c[0] != c[1])))
@@ -118,7 +118,7 @@
          print("  %s: /48 compare, bucket pair %d: %s" % (case.name, pair, ", ".join(
              "entry %d %s" % (e, " and ".join("%s to %s" % (names[a], names[b]) for a, b in t))
              for e, t in enumerate(told))))
-@@ -565,6 +566,51 @@
+@@ -596,6 +597,51 @@
          assert not missed, "%s: entries %s of pair %d never decided by the fourth low bit" % (case.name, missed, pair)
  
  
@@ -170,7 +170,7 @@
  def sample_counters(case, peers):
      indices = []
      for p in range(PIPES):
-@@ -613,9 +659,11 @@
+@@ -667,9 +713,11 @@
      peers = [7, 8, 9, 33]
      first = tables.random_set(rng)
      second = tables.random_set(rng, base=first)
@@ -183,7 +183,7 @@
      case.load(batch, logical)
      keys = tables.random_keys(rng, [first, second], peers, 480)
      case.add_headers(keys)
-@@ -635,7 +683,7 @@
+@@ -689,7 +737,7 @@
              pointer = batch.build_roas(second[family][1], pipes)
              logical[k] = ([], second[family][1])
          batch.stage_root(k, pointer, True, mask)
@@ -192,7 +192,7 @@
      case.load(batch, logical)
      case.idle(1000)
      case.traffic(TRAFFIC_OFF)
-@@ -767,7 +815,7 @@
+@@ -869,7 +917,7 @@
      case.w1c(RESET_SEEN)
      case.read(ROOT + 4, 0, CHANGED)
      batch = Batch(case.system, rng)
@@ -201,7 +201,7 @@
      live = min(batch.reached[0][0][0])
      batch.extra_entries.append((0, 0, live, rng.getrandbits(128)))
      case.stage(batch)
-@@ -968,7 +1016,7 @@
+@@ -1128,7 +1176,7 @@
      v6, v4 = tables.directed()
      batch = Batch(case.system, rng)
      logical = build(case, batch, {1: v6, 0: v4})
@@ -210,11 +210,10 @@
      case.load(batch, logical)
      keys = keys_for(tables.directed_addresses(), [1, 2, 5, 63, 0])
      start = case.add_headers(keys)
-@@ -1002,6 +1050,24 @@
-     case.drain()
+@@ -1163,6 +1211,24 @@
      for index in touched:
          case.counter(index)
-+
+ 
 +    # a second burst on the invalid-length tables, whose counts add to those of the first. The hot
 +    # key only reached state 1
 +    peers = [1, 2, 5, 63]
@@ -232,10 +231,11 @@
 +        seen = [peer for peer in peers if case.burst_counts.get((p << 8) | (peer << 2) | INVALID_LENGTH)]
 +        assert len(seen) == len(peers), "counters: pipe %d counts state 3 only for peers %s" % (p, seen)
 +    case.traffic(TRAFFIC_OFF)
-     case.end()
-     return case
- 
-@@ -1091,7 +1157,7 @@
++
+     keys = action_sweep(case)
+     strobes(case, keys)
+     case.traffic(TRAFFIC_OFF)
+@@ -1350,7 +1416,7 @@
      for following in (second, third):
          batch = Batch(case.system, rng, junk=True)
          logical = build(case, batch, {0: following[0], 1: following[1]})
@@ -244,7 +244,7 @@
          case.load(batch, logical, traffic_check=False)
          for p in range(PIPES):
              case.counter((p << 8) | (peers[0] << 2) | VALID)
-@@ -1146,6 +1212,7 @@
+@@ -1405,6 +1471,7 @@
          if name == "rpki_directed":
              decode_report(case)
              deep_report(case)

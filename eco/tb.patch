@@ -83,7 +83,7 @@
  ``+period_ns`` and ``s_axi_aclk`` is the core clock divided by two with aligned rising edges.
  Inputs change and outputs are sampled at the falling edge of ``clk``, so the bench sees the
  same cycle numbering as the interface, and an AXI ready is read a quarter period after the
-@@ -26,15 +28,16 @@
+@@ -26,7 +28,7 @@
       - register map and strobes, a write and read presented together, the directed RPKI cases
         (/48 routes and ROAs, valid against invalid, AS 0, maximum length above 48, maximum length
         below the route, not-found with and without a route), then the child decode and result
@@ -92,7 +92,8 @@
       - R1, R4, R10, R11, R12
     * - ``+test=family_split``
       - IPv4 38.0.0.0/8 against IPv6 2600::/12 and 2600:1000::/24, IPv6 roots invalid, then
-        different tables per family, an IPv4 route root for two pipes only, a ROA root made invalid
+@@ -35,8 +37,9 @@
+        batch of only action writes (see *Roots in row 0 and invalid roots* below)
       - R2
     * - ``+test=random_tables +seed=1``
 -     - random tables of both families, then a partial root commit with random pipe masks under
@@ -103,17 +104,19 @@
       - R1
     * - ``+test=batch_atomic``
       - three batches under traffic with the atomicity check, action writes through the overlay,
-@@ -59,7 +62,8 @@
+@@ -64,8 +67,9 @@
       - R6, R8
     * - ``+test=counters``
       - exact counts from a burst, the counter address range, reads while both lanes of every pipe
--       hit one counter, the high word after a low word
+-       hit one counter, the high word after a low word, then the action table of every peer and
+-       the ``JDATA`` byte strobes (see *Action rows and byte strobes* below)
 +       hit one counter, the high word after a low word, then a second burst on the invalid-length
-+       tables and exact counts of state 3 for five peers in every pipe
++       tables and exact counts of state 3 for five peers in every pipe, then the action table of
++       every peer and the ``JDATA`` byte strobes (see *Action rows and byte strobes* below)
       - R13
     * - ``+test=phase_error``
       - headers while ``hdr_slot[1]`` is low (initialization and core reset), headers in the wrong
-@@ -79,7 +83,8 @@
+@@ -85,7 +89,8 @@
       - R1
  
  Every run prints ``FIGURE latency_cycles`` (from the edge that samples a header to the edge
@@ -123,7 +126,7 @@
  
  Checks
  ------
-@@ -155,6 +160,58 @@
+@@ -161,6 +166,58 @@
  ``JCOUNT`` is not zero. Each must answer SLVERR, and ``JCOUNT`` must not grow. The register
  checks at the start of the run do the same with an empty journal.
  
@@ -179,10 +182,10 @@
 +with its own /32 ROA. Each of peers 1, 2, 5, 9, 17 and 33 has its own state-3 action in every
 +pipe, and the last four differ from peer 1 in one of the upper four bits of the action row.
 +
- Readings of the interface
- -------------------------
+ Roots in row 0 and invalid roots
+ --------------------------------
  
-@@ -195,7 +252,13 @@
+@@ -248,7 +305,13 @@
    ``done`` read, and ``done`` is polled every ten cycles or so.
  * An SLVERR for a read in flight at a core reset needs the design to hold that read, which the
    full traffic of ``core_reset`` does in this revision (the run prints a note when it happens).
@@ -197,7 +200,7 @@
  * Random tables are small (about 12 routes and 10 ROAs per family, at most 256 journal entries
    per batch) and each batch rebuilds its tries whole instead of sharing nodes with the last
    version.
-@@ -262,6 +325,23 @@
+@@ -322,6 +385,23 @@
     * - ``JWRITE`` refused with an empty journal
       - ``rpki_directed.axi`` with the target 21 write of the register checks changed to 20
       - answered OKAY instead of SLVERR, and ``JCOUNT`` read 1
@@ -219,17 +222,18 @@
 +       too high
 +     - the read returns 15 instead of 16
  
- Files and targets
- -----------------
-@@ -270,8 +350,9 @@
+ The checks added for the second mutant draw were each seen to fail on the design with the fault
+ they answer.
+@@ -359,8 +439,10 @@
  allocates nodes, results and buckets copy-on-write, and checks its encoded lookup against a
  direct RPKI evaluation of the route and ROA lists. It also stops when a child decode cell does
  not tell a sibling, when a slot of a bucket pair is not decided by the fourth bit of any /48
--key, or when the keys of ``core_reset`` find too few routes and ROAs in either family to show a
--root that kept its pointer. ``make bench`` builds the bench under
+-key, when the keys of ``core_reset`` find too few routes and ROAs in either family to show a
+-root that kept its pointer, or when a run holds more action lines than the bench reads.
 +key, when a slot of a bucket pair does not decide invalid-length alone, when the second burst of
-+``counters`` leaves a peer of a pipe without a state-3 count, or when the keys of ``core_reset``
-+find too few routes and ROAs in either family to show a root that kept its pointer. ``make bench`` builds the bench under
++``counters`` leaves a peer of a pipe without a state-3 count, when the keys of ``core_reset``
++find too few routes and ROAs in either family to show a root that kept its pointer, or when a run
++holds more action lines than the bench reads.
+ ``make bench`` builds the bench under
  ``build/bench`` with ``SIM_VERILATOR`` (Verilator unless ``tools/`` names another) and runs all
  twelve runs, and ``make bench-four-state`` runs them in the four-state simulator that
- ``SIM_FOUR_STATE`` names. Each run's log is kept in ``build/bench/logs``.

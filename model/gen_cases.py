@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from sav_model import (  # noqa: E402
     INVALID, JOURNAL_ENTRIES, NOT_FOUND, OVERLAY_ENTRIES, PIPES, VALID, Batch, System, ipv6, lookup_state,
-    pack_key, unpack_key,
+    pack_key, popcount, unpack_key,
 )
 from tables import V4, V6  # noqa: E402
 import tables  # noqa: E402
@@ -63,6 +63,7 @@ TRAFFIC_CLOSED = 0x10
 
 MAX_VERSIONS = 16
 MAX_HEADERS = 4096
+MAX_ACTIONS = 4096
 
 
 def read_lanes(root):
@@ -175,11 +176,33 @@ class Case:
         if resp == OKAY:
             self.journal += 1
 
+    # each byte of a word gets its own strobed write, whose other byte lanes carry values that differ
+    # from both the register and the entry, and the byte order turns with start
+    def jwrite_bytes(self, entry, start):
+        mask, target, row, value = entry
+        for w in range(4):
+            word = (value >> (32 * w)) & 0xFFFFFFFF
+            current = self.jdata[w]
+            for i in range(4):
+                k = (start + w + i) % 4
+                data = 0
+                for b in range(4):
+                    want = (word >> (8 * b)) & 0xFF
+                    have = (current >> (8 * b)) & 0xFF
+                    other = want ^ 0xFF if want ^ 0xFF != have else want ^ 0x0F
+                    data |= (want if b == k else other) << (8 * b)
+                self.write(JDATA + 4 * w, data, strb=1 << k)
+                current = (current & ~(0xFF << (8 * k))) | (word & (0xFF << (8 * k)))
+            self.read(JDATA + 4 * w, word)
+            self.jdata[w] = word
+        self.write(JWRITE, (mask << 20) | (target << 8) | row)
+        self.journal += 1
+
     def root_value(self, pointer, valid, mask):
         return (pointer & 0x1FF) | (int(valid) << 9) | (mask << 16)
 
     # refused entries go in halfway, each answered with SLVERR, and the count must not move
-    def stage(self, batch, check=True, refused=()):
+    def stage(self, batch, check=True, refused=(), bytewise=False):
         entries = batch.entries()
         self.batch_sizes.append(len(entries))
         size = self.journal + len(entries)
@@ -189,7 +212,10 @@ class Case:
                 for other in refused:
                     self.jwrite(other, resp=SLVERR)
                 self.read(JCOUNT, self.journal)
-            self.jwrite(entry)
+            if bytewise:
+                self.jwrite_bytes(entry, i)
+            else:
+                self.jwrite(entry)
         for k, (pointer, valid, mask) in sorted(batch.roots.items()):
             value = self.root_value(pointer, valid, mask)
             self.write(ROOT + 4 * k, value)
@@ -208,8 +234,8 @@ class Case:
             self._version(True)
             self.journal = 0
 
-    def load(self, batch, logical, traffic_check=True, refused=()):
-        self.stage(batch, check=traffic_check, refused=refused)
+    def load(self, batch, logical, traffic_check=True, refused=(), bytewise=False):
+        self.stage(batch, check=traffic_check, refused=refused, bytewise=bytewise)
         self.commit(batch, logical)
         self.wait_done()
         self.read(STATUS, DONE, BUSY | DONE | REFUSED)
@@ -279,13 +305,16 @@ class Case:
                     for p in range(PIPES):
                         states |= self.state(v, p, key) << (2 * (4 * v + p))
                 f.write("%032x%018x\n" % (states, key))
+        lines = []
+        for v, (memories, _, _) in enumerate(self.versions):
+            for p in range(PIPES):
+                for row, value in enumerate(memories[p].actions):
+                    if value:
+                        lines.append("%013x\n" % ((v << 44) | (p << 40) | (row << 32) | value))
+        assert len(lines) < MAX_ACTIONS, "%s: %d action lines" % (self.name, len(lines))
         with open(base + ".act", "w") as f:
             f.write(GENERATOR + "\n")
-            for v, (memories, _, _) in enumerate(self.versions):
-                for p in range(PIPES):
-                    for row, value in enumerate(memories[p].actions):
-                        if value:
-                            f.write("%013x\n" % ((v << 44) | (p << 40) | (row << 32) | value))
+            f.writelines(lines)
             f.write("%013x\n" % ((1 << 52) - 1))
 
     def mixes(self):
@@ -339,16 +368,18 @@ def all_pipes():
     return list(range(PIPES))
 
 
-def build(case, batch, families, pipes=None, mask=0xF, placement=None):
+# at maps a root to the level-0 pointer that its trie must take
+def build(case, batch, families, pipes=None, mask=0xF, placement=None, at=None):
     pipes = pipes if pipes is not None else all_pipes()
+    at = at or {}
     logical = {}
     for family, (routes, roas) in families.items():
         if routes is not None:
-            pointer = batch.build_routes(routes, pipes)
+            pointer = batch.build_routes(routes, pipes, at.get(2 * family))
             batch.stage_root(2 * family, pointer, True, mask)
             logical[2 * family] = (routes, [])
         if roas is not None:
-            pointer = batch.build_roas(roas, pipes, placement)
+            pointer = batch.build_roas(roas, pipes, placement, at.get(2 * family + 1))
             batch.stage_root(2 * family + 1, pointer, True, mask)
             logical[2 * family + 1] = ([], roas)
     return logical
@@ -581,13 +612,19 @@ def family_split(lanes):
     case.add_headers(keys)
     case.traffic(TRAFFIC_SEVEN)
     only_v4, v6, new_v4 = tables.family()
+
+    # both ipv4 level-0 nodes share row 0 of level 0, which every later switch leaves alone
     batch = Batch(case.system, case.rng)
-    logical = build(case, batch, {0: only_v4})
+    logical = build(case, batch, {0: only_v4}, at={0: 0, 1: 1})
+    live = dict(logical)
     actions(batch, case.rng, [3, 4], [NOT_FOUND, VALID, INVALID])
     case.load(batch, logical)
     case.idle(300)
     batch = Batch(case.system, case.rng)
     logical = build(case, batch, {1: v6})
+    live.update(logical)
+    pointers = {k: pointer for k, (pointer, _, _) in batch.roots.items()}
+    pointers.update({0: 0, 1: 1})
     case.load(batch, logical)
     case.idle(300)
     batch = Batch(case.system, case.rng)
@@ -596,6 +633,23 @@ def family_split(lanes):
     case.idle(300)
     batch = Batch(case.system, case.rng)
     batch.stage_root(3, 0, False, 0b1001)
+    case.load(batch, None)
+    case.idle(300)
+
+    # the same tries in every pipe again, then each root in turn invalid with its live pointer
+    switches = [[(0, 0b1010, True), (3, 0b1001, True)], [(0, 0xF, False)]]
+    for k, following in ((0, 2), (2, 1), (1, 3)):
+        switches.append([(k, 0xF, True), (following, 0xF, False)])
+    switches.append([(3, 0xF, True)])
+    for staged in switches:
+        batch = Batch(case.system, case.rng)
+        for k, mask, valid in staged:
+            batch.stage_root(k, pointers[k], valid, mask)
+        case.load(batch, {k: live[k] for k, _, valid in staged if valid})
+        case.idle(300)
+
+    batch = Batch(case.system, case.rng)
+    actions(batch, case.rng, [3, 4], [NOT_FOUND, VALID, INVALID])
     case.load(batch, None)
     case.idle(300)
     case.traffic(TRAFFIC_OFF)
@@ -705,6 +759,7 @@ def batch_atomic(lanes):
     batch.action(0b1000, peers[1], VALID, 0x88888888)
     case.load(batch, logical)
     case.idle(400)
+    action_limit(case, peers)
     case.traffic(TRAFFIC_OFF)
     case.drain()
     for index in sample_counters(case, peers):
@@ -714,6 +769,53 @@ def batch_atomic(lanes):
     case.add_headers(keys)
     case.ops[traffic_op] = (OP_TRAFFIC << 120) | (TRAFFIC_RANDOM << 112) | (len(keys) << 64) | (0x5EED << 32)
     return case
+
+
+def refuse(case, batch):
+    case.stage(batch)
+    case.commit(batch, resp=SLVERR)
+    case.read(STATUS, REFUSED, BUSY | REFUSED)
+    case.read(JCOUNT, len(batch.entries()))
+    case.w1c(REFUSED | RESET_SEEN)
+    case.read(STATUS, 0, BUSY | REFUSED | RESET_SEEN)
+    case.read(JCOUNT, 0)
+
+
+# nine action writes to each pipe alone and through masks of two pipes are refused, and eight are
+# accepted. The accepted values land in rows that the keys read and need no random draw, so that
+# the keys of the run stay those of the batches above.
+def action_limit(case, peers):
+    rows = [(peer, state) for peer in peers for state in (NOT_FOUND, VALID, INVALID)]
+    for p in range(PIPES):
+        batch = Batch(case.system, case.rng)
+        for i in range(9):
+            batch.action(1 << p, 40 + i, VALID, 0xDEAD0000 | (p << 8) | i)
+        refuse(case, batch)
+        batch = Batch(case.system, case.rng)
+        for i in range(8):
+            peer, state = rows[(i + p) % len(rows)]
+            batch.action(1 << p, peer, state, 0x51000000 | (p << 8) | i)
+        case.load(batch, None)
+        case.idle(100)
+    for p in range(PIPES):
+        batch = Batch(case.system, case.rng)
+        for i in range(9):
+            other = (p + 1) % PIPES if i < 5 else (p + 3) % PIPES
+            batch.action((1 << p) | (1 << other), 40 + i, INVALID, 0xBEEF0000 | (p << 8) | i)
+        refuse(case, batch)
+    batch = Batch(case.system, case.rng)
+    for i in range(8):
+        peer, state = rows[i]
+        batch.action(0xF, peer, state, 0x52000000 | i)
+    case.load(batch, None)
+    case.idle(100)
+    batch = Batch(case.system, case.rng)
+    for i in range(16):
+        peer, state = rows[i % len(rows)]
+        mask = (0b0011, 0b0110, 0b1100, 0b1001)[i // 4]
+        batch.action(mask, peer, state, 0x53000000 | i)
+    case.load(batch, None)
+    case.idle(400)
 
 
 def busy_refusal(lanes):
@@ -780,12 +882,70 @@ def busy_refusal(lanes):
     case.commit(batch, None)
     case.wait_done()
     case.idle(400)
+    same_row(case, keys)
     case.traffic(TRAFFIC_OFF)
     case.drain()
     for index in sample_counters(case, peers):
         case.counter(index)
     case.end()
     return case
+
+
+# rows {peer, state} that differ only in peer bit 5
+SAME_ROW_PAIRS = [((peer, state), (peer | 32, state)) for peer in (9, 10, 11, 12) for state in (VALID, INVALID)]
+
+
+# seven distinct rows come first, three pairs that differ in peer bit 5 and one single row, and the
+# eighth write repeats the row at position k, so that over rounds 0 to 6 a second write to a row
+# follows each of the seven positions. Round 7 ends instead with the bit-5 partner of position 6.
+def same_row_round(k):
+    pairs = [SAME_ROW_PAIRS[(k + i) % len(SAME_ROW_PAIRS)] for i in range(4)]
+    pairs = [pair if (k + i) % 2 == 0 else pair[::-1] for i, pair in enumerate(pairs)]
+    single = pairs[3][0]
+    rows = [row for pair in pairs[:3] for row in pair]
+    rows = rows + [single] if k % 2 == 0 or k == 7 else [single] + rows
+    return rows + [rows[k] if k < 7 else pairs[3][1]]
+
+
+# the first value of a repeated row is the complement of the second, so an overlay that keeps the
+# first write or merges both shows. Headers in every slot hold the overlay for a while after the
+# switch, from a later point in each round.
+def same_row(case, keys):
+    rng = case.rng
+    uniform = {}
+    for key in keys:
+        _, _, family, address = unpack_key(key)
+        states = set(case.state(case.version, p, key) for p in range(PIPES))
+        if len(states) == 1:
+            uniform.setdefault(states.pop(), (family, address))
+    for k in range(OVERLAY_ENTRIES):
+        order = same_row_round(k)
+        rows = sorted(set(order))
+        start = case.add_headers([pack_key(0, peer, *uniform[state]) for peer, state in rows])
+        case.traffic(TRAFFIC_SEVEN, start, len(rows))
+        case.idle(100)
+        batch = Batch(case.system, rng)
+        for p in range(PIPES):
+            values = {}
+            for row in order:
+                old = case.system.pipes[p].actions[4 * row[0] + row[1]]
+                while True:
+                    second = rng.getrandbits(32)
+                    first = ~second & 0xFFFFFFFF
+                    if old not in (first, second, first | second):
+                        break
+                values[row] = [first, second] if order.count(row) == 2 else [second]
+            for peer, state in order:
+                batch.action(1 << p, peer, state, values[(peer, state)].pop(0))
+        case.stage(batch)
+        case.commit(batch, None)
+        case.idle(60 + 8 * k)
+        case.traffic(TRAFFIC_FULL, start, len(rows))
+        case.idle(150)
+        case.traffic(TRAFFIC_SEVEN, start, len(rows))
+        case.wait_done()
+        case.read(STATUS, DONE, BUSY | DONE | REFUSED)
+        case.idle(200)
 
 
 def every_lane(keys):
@@ -1002,8 +1162,107 @@ def counters(lanes):
     case.drain()
     for index in touched:
         case.counter(index)
+
+    keys = action_sweep(case)
+    strobes(case, keys)
+    case.traffic(TRAFFIC_OFF)
+    case.drain()
+    for index in sample_counters(case, [0, 16, 33, 48, 63]):
+        case.counter(index)
     case.end()
     return case
+
+
+SWEEP_STATES = (NOT_FOUND, VALID, INVALID)
+
+
+def even_peer(peer):
+    return popcount(peer) % 2 == 0
+
+
+# keys that give one state in every pipe, from both families where the tables allow
+def uniform_addresses(case):
+    addresses = list(tables.directed_addresses())
+    for k in (0, 2):
+        for r in case.system.tables[0][k][0]:
+            addresses += [(r.family, a) for a in tables.edges(r.family, r.address, r.length)]
+    found = {s: [[], []] for s in SWEEP_STATES}
+    for family, address in addresses:
+        states = set(lookup_state(case.system.pipes[p], family, address) for p in range(PIPES))
+        state = states.pop()
+        if not states and state in found and (family, address) not in found[state][family]:
+            found[state][family].append((family, address))
+    out = {}
+    for state, (v4, v6) in found.items():
+        out[state] = [a for pair in zip(v4, v6) for a in pair] or v4 + v6
+        assert out[state], "%s: no key of state %d in every pipe" % (case.name, state)
+    return out
+
+
+# a distinct action in every row of the 32 peers with an even number of set bits, eight rows a
+# batch in each pipe. Every peer is looked up in every state, so two rows that differ in a single
+# address bit hold a written value on one side and zero or another value on the other.
+def action_sweep(case):
+    rng = case.rng
+    addresses = uniform_addresses(case)
+    keys = []
+    for peer in range(64):
+        for state in SWEEP_STATES:
+            choices = addresses[state]
+            keys.append(pack_key(0, peer, *choices[peer % len(choices)]))
+    start = case.add_headers(keys)
+    case.traffic(TRAFFIC_SEVEN, start, len(keys))
+    case.idle(100)
+
+    rows = [(peer, state) for peer in range(64) if even_peer(peer) for state in SWEEP_STATES]
+    rng.shuffle(rows)
+    for first in range(0, len(rows), OVERLAY_ENTRIES):
+        batch = Batch(case.system, rng)
+        for peer, state in rows[first:first + OVERLAY_ENTRIES]:
+            for p in range(PIPES):
+                batch.action(1 << p, peer, state, fresh_action(case, rng, batch, p))
+        case.load(batch, None)
+    case.idle(every_lane(keys))
+    return keys
+
+
+def fresh_action(case, rng, batch, pipe):
+    taken = set(case.system.pipes[pipe].actions)
+    taken.update(value for mask, _, value in batch.actions if mask >> pipe & 1)
+    while True:
+        value = rng.getrandbits(32)
+        if value not in taken:
+            return value
+
+
+# every single-byte strobe and some mixed ones on each JDATA register, then a batch whose every
+# entry is assembled a byte at a time: an IPv6 route trie and eight actions of odd peers
+def strobes(case, keys):
+    rng = case.rng
+    for w in range(4):
+        value = rng.getrandbits(32)
+        case.write(JDATA + 4 * w, value)
+        case.read(JDATA + 4 * w, value)
+        for strb in (0x1, 0x2, 0x4, 0x8, 0x3, 0xC, 0x5, 0xA, 0x6, 0x9, 0xE, 0xD, 0xB, 0x7, 0x0):
+            data = value
+            for b in range(4):
+                data ^= rng.randrange(1, 256) << (8 * b)
+            lanes = sum(0xFF << (8 * b) for b in range(4) if strb >> b & 1)
+            value = (value & ~lanes) | (data & lanes)
+            case.write(JDATA + 4 * w, data, strb=strb)
+            case.read(JDATA + 4 * w, value)
+        case.jdata[w] = value
+
+    batch = Batch(case.system, rng)
+    routes = tables.directed()[0][0]
+    pointer = batch.build_routes(routes, all_pipes())
+    batch.stage_root(2, pointer, True, 0xF)
+    odd = [(peer, state) for peer in range(64) if not even_peer(peer) for state in SWEEP_STATES
+           if not case.system.pipes[0].actions[4 * peer + state]]
+    for peer, state in rng.sample(odd, OVERLAY_ENTRIES):
+        batch.action(0xF, peer, state, fresh_action(case, rng, batch, 0))
+    case.load(batch, {2: (routes, [])}, bytewise=True)
+    case.idle(every_lane(keys))
 
 
 def phase_error(lanes):

@@ -373,8 +373,11 @@ class Batch:
                 return first
         raise RuntimeError("no room for %d entries" % count)
 
-    def alloc_nodes(self, pipes, level, count):
-        first = self._run(NODE_POINTERS, count, lambda i: self._node_free(pipes, level, i))
+    def alloc_nodes(self, pipes, level, count, first=None):
+        if first is None:
+            first = self._run(NODE_POINTERS, count, lambda i: self._node_free(pipes, level, i))
+        elif not all(self._node_free(pipes, level, first + i) for i in range(count)):
+            raise RuntimeError("level %d pointer %d is taken" % (level, first))
         for i in range(count):
             for p in pipes:
                 self.claimed.add(("node", p, level, first + i))
@@ -430,8 +433,8 @@ class Batch:
         width = 12 if route else 9
         return (internal & 0x7FFFFFFF) | ((result_field & ((1 << width) - 1)) << 31)
 
-    def _layout(self, nodes, pipes):
-        pointers = {(0, 0): self.alloc_nodes(pipes, 0, 1)}
+    def _layout(self, nodes, pipes, root=None):
+        pointers = {(0, 0): self.alloc_nodes(pipes, 0, 1, root)}
         for level in range(LEVELS):
             for key in sorted(k for k in nodes if k[0] == level):
                 children = sorted(nodes[key]["children"])
@@ -441,9 +444,9 @@ class Batch:
                         pointers[(level + 1, (key[1] << 4) | n)] = base + i
         return pointers
 
-    def build_routes(self, routes, pipes):
+    def build_routes(self, routes, pipes, root=None):
         nodes = route_trie(routes)
-        pointers = self._layout(nodes, pipes)
+        pointers = self._layout(nodes, pipes, root)
         for (level, path), node in nodes.items():
             internal = 0
             for bit in node["internal"]:
@@ -478,10 +481,10 @@ class Batch:
 
     # placement maps a node (level, path) to the bucket indices it may take and its roas in slot
     # order, None for an empty slot
-    def build_roas(self, roas, pipes, placement=None):
+    def build_roas(self, roas, pipes, placement=None, root=None):
         placement = placement or {}
         nodes = roa_trie(roas)
-        pointers = self._layout(nodes, pipes)
+        pointers = self._layout(nodes, pipes, root)
         shared = {}
         for (level, path), node in nodes.items():
             entries = node["entries"]
