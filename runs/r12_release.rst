@@ -133,3 +133,7 @@ Not run or left open
   is read, and that bank's data is then never selected, so no port or register shows it. The bench
   may not reach inside the design, so no test can catch it. Sign-off sets such a mutant aside when its
   analysis of RAM reads that no output uses finishes, and on the top it did not.
+* The partition's mutants item (both revisions) reports survivor 98, a branch of the update logic
+  for a target that is none of level, result, bucket or action (``rtl/sav_pipe_update.sv:89``). The
+  top refuses such targets at ``JWRITE`` and never sends one to a pipe, so no test through the top
+  can reach it. ``tb/README.rst`` lists it with the other known weaknesses.
