@@ -204,10 +204,9 @@ constraints without their driving cells, with the routed clock tree's latency in
 Margins
 -------
 
-The figures are sign-off's in the release run r12, one ``make signoff`` on a clean checkout of commit
-4e5f12e, and flat timing's on the same databases. DRC margin is counted in markers beyond a stock
-block's. The revision's top was signed off alone on the same build, after the run had stopped it for
-lack of memory.
+The figures are sign-off's in the release run r13, one ``make signoff`` on a clean checkout of commit
+eef661b that ran all four configurations, and flat timing's on the same databases. DRC margin is
+counted in markers beyond a stock block's.
 
 .. list-table::
    :header-rows: 1
@@ -223,31 +222,31 @@ lack of memory.
      - +12.6 ps
      - 0.20% VDD, 0.22% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r12; with ``--release`` in r11)
+     - SIGNOFF PASS (r13, also with ``--release``)
    * - ``sav_pipe``, invalid-length
      - +40.5 ps
      - +12.5 ps
      - 0.20% VDD, 0.20% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r12, also with ``--release``)
+     - SIGNOFF PASS (r13, also with ``--release``)
    * - ``sav_top``, base
      - +22.1 ps
      - +2.6 ps
      - 2.40% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF PASS (r12, also with ``--release``)
+     - SIGNOFF PASS (r13; with ``--release`` on r12's build)
    * - ``sav_top``, invalid-length
      - +22.1 ps
      - +2.6 ps
      - 2.40% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF OPEN, frozen only (r12)
+     - SIGNOFF OPEN, frozen only (r13)
    * - flat, base
      - +6.7 ps
      - +2.6 ps
      -
      -
-     - FLAT TIMING PASS (r12)
+     - FLAT TIMING PASS (r13)
 
 The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 0.28% of its share
 for later changes. The top keeps 0.1 to 0.3% of its drop share, and its worst clock pin reads 33.0 ps

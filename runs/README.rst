@@ -210,6 +210,26 @@ block's. Areas are the die's.
      - 0
      - 0
      - 410,667
+   * - r13
+     - ``sav_pipe``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 83,127
+   * - r13
+     - ``sav_top``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +22.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 410,667
 
 Records
 -------
@@ -234,3 +254,5 @@ Records
 - ``r12_release.rst``: the release run with the revision's top signed off alone after memory ran out,
   the frozen item tried again, the SLVT share read on the final layouts, and the base top with
   ``--release``.
+- ``r13_release.rst``: the first ``make signoff`` that ran all four configurations to their end, with
+  r12's figures, and both partitions with ``--release`` on its build.

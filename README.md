@@ -11,32 +11,32 @@ port, the update journal and the packet counters.
 
 ## Targets
 
-Release 1.0 is run r12: one `make signoff` on a clean checkout of commit 4e5f12e, which rebuilt both
-levels and both revisions to GDS and ran the whole sign-off and the project's own checks. The
-revision's top was stopped there by memory and signed off alone on the same build.
+Release 1.0 is run r13: one `make signoff` on a clean checkout of commit eef661b, which rebuilt both
+levels and both revisions to GDS and ran the sign-off of all four configurations and the project's own
+checks to their end in 3 h 29 min. Its figures equal those of r12.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +22.1 / +2.6 ps | r12 |
-| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's views +22.1 / +2.6 ps | r12 |
-| flat timing across both levels | slack at least 0 | setup at SS +6.7 ps, hold at FF +2.6 ps | r12 |
-| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r12 |
-| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r12 |
-| partition utilization | 62% | 61.5% placed | check-floorplan, r12 |
-| channels between partitions | at most 12 um | 10.26 um | check-floorplan, r12 |
-| SLVT share | at most 35% of cells | 15.5% (partition), 27.3% (top), final, fill and tap cells left out | check-slvt of 3916f4c on the r12 build |
-| static IR drop | 0.5% partition, 2.5% top | 0.20% VDD, 0.22% VSS; 2.40% VDD, 2.23% VSS | r12 |
-| clock pin slew at TT | at most 60 ps | 33.0 ps at the top | r12 |
-| DRC beyond a stock block's | none | 0; 0 | r12 |
-| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r12 |
-| ECO equivalent to its patched RTL | proved | proved | r12, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS, each also with `--release` (`sav_pipe` in r11, the others on the r12 build); `sav_top_eco` SIGNOFF OPEN, frozen only | r12 |
+| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +22.1 / +2.6 ps | r13 |
+| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's views +22.1 / +2.6 ps | r13 |
+| flat timing across both levels | slack at least 0 | setup at SS +6.7 ps, hold at FF +2.6 ps | r13 |
+| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r13 |
+| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r13 |
+| partition utilization | 62% | 61.5% placed | check-floorplan, r13 |
+| channels between partitions | at most 12 um | 10.26 um | check-floorplan, r13 |
+| SLVT share | at most 35% of cells | 15.5% (partition), 27.3% (top), final, fill and tap cells left out | check-slvt, r13 |
+| static IR drop | 0.5% partition, 2.5% top | 0.20% VDD, 0.22% VSS; 2.40% VDD, 2.23% VSS | r13 |
+| clock pin slew at TT | at most 60 ps | 33.0 ps at the top | r13 |
+| DRC beyond a stock block's | none | 0; 0 | r13 |
+| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r13 |
+| ECO equivalent to its patched RTL | proved | proved | r13, `make equiv-eco` |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS, each also with `--release` (the partitions on the r13 build, `sav_top` on the r12 build, whose figures are the same); `sav_top_eco` SIGNOFF OPEN, frozen only | r13 |
 
 The design is not signed off. Both partitions and the base top pass the whole sign-off, and flat
 timing and every other own check pass. The revision's top stays open on frozen alone, which sign-off
 1.6d refuses on a final layout equal to its start: the revision keeps the base top's database, and
 `make check-eco-top` compares the two DEFs instead. `signoff run --release` passed for both partitions and
-for `sav_top`. Every open item stands in `signoff/pending` with its cause, and `runs/r12_release.rst` has the
+for `sav_top`. Every open item stands in `signoff/pending` with its cause, and `runs/r13_release.rst` has the
 release run.
 
 The RTL is frozen at commit fb27ef7. The invalid-length revision is a patch in `eco/` that make
