@@ -234,7 +234,7 @@ counted in markers beyond a stock block's.
      - +2.6 ps
      - 2.40% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF PASS (r13; with ``--release`` on r12's build)
+     - SIGNOFF PASS (r13, also with ``--release``)
    * - ``sav_top``, invalid-length
      - +22.1 ps
      - +2.6 ps

@@ -255,4 +255,4 @@ Records
   the frozen item tried again, the SLVT share read on the final layouts, and the base top with
   ``--release``.
 - ``r13_release.rst``: the first ``make signoff`` that ran all four configurations to their end, with
-  r12's figures, and both partitions with ``--release`` on its build.
+  r12's figures, and both partitions and the base top with ``--release`` on its build.

@@ -83,9 +83,18 @@ While the base top ran, ``signoff run --release -j 4`` ran on each partition of 
     SIGNOFF PASS sav_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS sav_pipe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The base top's ``signoff run signoff/sav_top.toml --release -j 14`` started on this build at 03:53,
-after the revision's top, and had not ended when this record was written. On r12's build, whose
-figures are the same, it passed (``r12_release.rst``).
+After the revision's top, ``signoff run signoff/sav_top.toml --release -j 14`` ran alone on this
+build for 79 min, with a peak of 24.3 GB in use::
+
+    PASS  slack        42 of 42 items passed, 1950 s
+    PASS  drc          3 of 3 items passed, 2245 s
+    PASS  ir           2 of 2 items passed, 4188 s
+    PASS  routing      6 of 6 items passed, 4734 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sav_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So the partitions of both revisions and the base top pass the release bars on this build. The
+revision's top cannot while its frozen item is open.
 
 Result
 ------
@@ -106,7 +115,7 @@ Result
      - +40.5 / +12.5 ps
      - 0.20 / 0.20%
    * - ``sav_top``
-     - SIGNOFF PASS, with ``--release`` on r12's build
+     - SIGNOFF PASS, also with ``--release``
      - +22.1 / +2.6 ps
      - 2.40 / 2.23%
    * - ``sav_top_eco``

@@ -30,7 +30,7 @@ checks to their end in 3 h 29 min. Its figures equal those of r12.
 | DRC beyond a stock block's | none | 0; 0 | r13 |
 | ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r13 |
 | ECO equivalent to its patched RTL | proved | proved | r13, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS, each also with `--release` (the partitions on the r13 build, `sav_top` on the r12 build, whose figures are the same); `sav_top_eco` SIGNOFF OPEN, frozen only | r13 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS, each also with `--release` on the r13 build; `sav_top_eco` SIGNOFF OPEN, frozen only | r13 |
 
 The design is not signed off. Both partitions and the base top pass the whole sign-off, and flat
 timing and every other own check pass. The revision's top stays open on frozen alone, which sign-off
