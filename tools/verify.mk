@@ -169,9 +169,9 @@ equiv-eco-bad:
 	@echo "revision equivalence fails as it should"
 
 # flat timing
-# the top with every partition's netlist and parasitics in place of its abstract, at SS and FF in mode
-# func. only the routed levels can pass: the estimate runs on the placed netlists with placement
-# estimates and ideal clocks, and never passes
+# the top with every partition's netlist and parasitics in place of its abstract, at SS and FF in modes
+# func and shift. only the routed levels can pass: the estimate runs on the placed netlists with placement
+# estimates and ideal clocks in mode func, and never passes
 VERIFY_PNR = laypnr -threads $(VERIFY_THREADS) -no_splash -exit
 FLAT = $(VERIFY)/flat_timing
 FLAT_MACRO_LIBS = $(sort $(PIPE_MACROS:%=$(LIB_DIR)/%.lib) $(TOP_MACROS:%=$(LIB_DIR)/%.lib))
@@ -184,29 +184,73 @@ FLAT_PIPE_SPEF_fast ?= $(PIPE)/final/sav_pipe.fast.spef
 FLAT_TOP_SPEF_slow ?= $(TOP)/final/sav_top.slow.spef
 FLAT_TOP_SPEF_fast ?= $(TOP)/final/sav_top.fast.spef
 
+# corner, parasitics, top netlist, partition netlist, top spef, partition spef, folder, mode
 define flat_corner
-	@mkdir -p $(7)/reports
-	@env CORNER=$(1) PARASITICS=$(2) LIB_FILES="$(call flat_libs,$(1))" TOP_NETLIST=$(3) PIPE_NETLIST=$(4) \
-		TOP_SPEF=$(5) PIPE_SPEF=$(6) SDC_FILE=constraints/sav_top.func.sdc INSTANCES="u_pipe0 u_pipe1 u_pipe2 u_pipe3" \
-		REPORT_DIR=$(7)/reports $(VERIFY_PNR) scripts/flat_timing.tcl > $(7)/$(1).log 2>&1; status=$$?; \
-		grep -E '^(flat |annotation:|  unannotated:)|rror' $(7)/$(1).log | head -n 14; test $$status -eq 0
+	@mkdir -p $(7)/$(8)
+	@env MODE=$(8) CORNER=$(1) PARASITICS=$(2) LIB_FILES="$(call flat_libs,$(1))" TOP_NETLIST=$(3) PIPE_NETLIST=$(4) \
+		TOP_SPEF=$(5) PIPE_SPEF=$(6) SDC_FILE=constraints/sav_top.$(8).sdc INSTANCES="u_pipe0 u_pipe1 u_pipe2 u_pipe3" \
+		REPORT_DIR=$(7)/$(8) $(VERIFY_PNR) scripts/flat_timing.tcl > $(7)/$(8)_$(1).log 2>&1; status=$$?; \
+		grep -E '^(flat |annotation:|  unannotated:)|rror' $(7)/$(8)_$(1).log | head -n 14; test $$status -eq 0
 endef
 
+# figures expected, label, folder
 define flat_summary
-	@cat $(2)/slow.log $(2)/fast.log | awk '/^flat $(1)/ {n++; if ($$6 + 0 < 0) low++} \
-		END {if (n != 4) {print "FLAT TIMING FAIL: " n " of 4 figures"; exit 1} \
-		if ("$(1)" == "estimate") {print "FLAT TIMING ESTIMATE: placed netlists, not a sign-off figure"; exit 0} \
-		if (low) {print "FLAT TIMING FAIL: " low " of 4 checks with negative slack"; exit 1} print "FLAT TIMING PASS"}'
+	@cat $(3)/*_slow.log $(3)/*_fast.log | awk '/^flat $(2) / {n++; if ($$7 + 0 < 0) low++} \
+		END {if (n != $(1)) {print "FLAT TIMING FAIL: " n " of $(1) figures"; exit 1} \
+		if ("$(2)" == "estimate") {print "FLAT TIMING ESTIMATE: placed netlists, not a sign-off figure"; exit 0} \
+		if (low) {print "FLAT TIMING FAIL: " low " of $(1) checks with negative slack"; exit 1} print "FLAT TIMING PASS"}'
 endef
 
-.PHONY: flat-timing flat-timing-estimate flat-timing-bad
+.PHONY: flat-timing flat-timing-estimate flat-timing-bad view-against-flat view-against-flat-bad
 
 FLAT_PARASITICS = final
 flat-timing:
 	@echo "flat timing: $(FLAT_TOP_NETLIST) with $(FLAT_PIPE_NETLIST) in u_pipe0 to u_pipe3"
-	$(call flat_corner,slow,$(FLAT_PARASITICS),$(FLAT_TOP_NETLIST),$(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_PIPE_SPEF_slow),$(FLAT)/final)
-	$(call flat_corner,fast,$(FLAT_PARASITICS),$(FLAT_TOP_NETLIST),$(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_fast),$(FLAT_PIPE_SPEF_fast),$(FLAT)/final)
-	$(call flat_summary,$(FLAT_PARASITICS),$(FLAT)/final)
+	@rm -f $(FLAT)/final/*.log
+	$(call flat_corner,slow,$(FLAT_PARASITICS),$(FLAT_TOP_NETLIST),$(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_PIPE_SPEF_slow),$(FLAT)/final,func)
+	$(call flat_corner,fast,$(FLAT_PARASITICS),$(FLAT_TOP_NETLIST),$(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_fast),$(FLAT_PIPE_SPEF_fast),$(FLAT)/final,func)
+	$(call flat_corner,slow,$(FLAT_PARASITICS),$(FLAT_TOP_NETLIST),$(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_PIPE_SPEF_slow),$(FLAT)/final,shift)
+	$(call flat_corner,fast,$(FLAT_PARASITICS),$(FLAT_TOP_NETLIST),$(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_fast),$(FLAT_PIPE_SPEF_fast),$(FLAT)/final,shift)
+	$(call flat_summary,8,$(FLAT_PARASITICS),$(FLAT)/final)
+
+# port slack through the views against flat timing
+# each session holds one corner. the top's own view is timed in a wrapper against the latency of the
+# reference register that the session with the partition's views finds
+VIEW_FLAT = $(VERIFY)/view_against_flat
+view_libs = $(call std_libs,$(kit_$(2))) $(1)
+define port_slack
+	@mkdir -p $(VIEW_FLAT)
+	@env MODE=$(1) CORNER=$(2) OUT_FILE=$(VIEW_FLAT)/$(1)_$(2).txt LIB_FILES="$(3)" NETLISTS="$(4)" SPEF_FILES="$(5)" \
+		REFERENCE_FILE=$(VIEW_FLAT)/views_$(2).reference SDC_FILE=constraints/sav_top.func.sdc \
+		REPORT_PORTS="hdr_valid[0] vrd_data[0]" $(VERIFY_PNR) scripts/port_slack.tcl > $(VIEW_FLAT)/$(1)_$(2).log 2>&1 \
+		|| { tail -n 20 $(VIEW_FLAT)/$(1)_$(2).log; exit 1; }
+	@grep '^port_slack:' $(VIEW_FLAT)/$(1)_$(2).log
+endef
+
+view-against-flat: top-abstract
+	@rm -rf $(VIEW_FLAT)
+	$(call port_slack,flat,slow,$(call flat_libs,slow),$(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_slow) $(FLAT_PIPE_SPEF_slow))
+	$(call port_slack,views,slow,$(call view_libs,$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_slow.lib,slow),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow))
+	$(call port_slack,top_view,slow,$(call view_libs,$(TOP_VIEW)/sav_top_slow.lib,slow),$(FLAT_TOP_NETLIST),)
+	$(call port_slack,flat,fast,$(call flat_libs,fast),$(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_fast) $(FLAT_PIPE_SPEF_fast))
+	$(call port_slack,views,fast,$(call view_libs,$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_fast.lib,fast),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_fast))
+	$(call port_slack,top_view,fast,$(call view_libs,$(TOP_VIEW)/sav_top_fast.lib,fast),$(FLAT_TOP_NETLIST),)
+	@python3 scripts/view_against_flat.py $(VIEW_FLAT) > $(VIEW_FLAT)/table.txt; status=$$?; \
+		grep -E '^(FAIL|VIEW|not compared|[a-z_]+: [0-9]+ ports)' $(VIEW_FLAT)/table.txt | head -n 20; exit $$status
+
+# a view that reads one header input 3 ps better than flat, and a missing slack file
+view-against-flat-bad:
+	@rm -rf $(VIEW_FLAT)_bad && mkdir -p $(VIEW_FLAT)_bad
+	@cp $(VIEW_FLAT)/*.txt $(VIEW_FLAT)_bad/
+	@awk '$$1 == "hdr_valid[0]" {$$2 = $$2 + 3} {print}' $(VIEW_FLAT)/views_slow.txt > $(VIEW_FLAT)_bad/views_slow.txt
+	@if python3 scripts/view_against_flat.py $(VIEW_FLAT)_bad > $(VIEW_FLAT)_bad/table.txt; then \
+		echo "view_against_flat passed a view 3 ps better than flat"; exit 1; fi
+	@grep -E '^FAIL' $(VIEW_FLAT)_bad/table.txt
+	@rm $(VIEW_FLAT)_bad/top_view_fast.txt
+	@if python3 scripts/view_against_flat.py $(VIEW_FLAT)_bad > $(VIEW_FLAT)_bad/missing.txt 2>&1; then \
+		echo "view_against_flat passed a missing slack file"; exit 1; fi
+	@cat $(VIEW_FLAT)_bad/missing.txt
+	@echo "view_against_flat fails as it should"
 
 # placement estimates
 # written afresh from each level's placed database on every run. the databases are read only, and no
@@ -224,9 +268,10 @@ flat-timing-estimate:
 	$(call flat_estimate,sav_pipe,$(PIPE)/5_place.odb,$(PIPE_LIBS_SS))
 	$(call flat_estimate,sav_top,$(TOP)/5_place.odb,$(TOP_LIBS_SS))
 	@echo "flat timing estimate: $(TOP)/5_place.v with $(PIPE)/5_place.v, placement estimates, ideal clocks"
-	$(call flat_corner,slow,estimate,$(TOP)/5_place.v,$(PIPE)/5_place.v,$(FLAT_ESTIMATE)/sav_top.spef,$(FLAT_ESTIMATE)/sav_pipe.spef,$(FLAT_ESTIMATE))
-	$(call flat_corner,fast,estimate,$(TOP)/5_place.v,$(PIPE)/5_place.v,$(FLAT_ESTIMATE)/sav_top.spef,$(FLAT_ESTIMATE)/sav_pipe.spef,$(FLAT_ESTIMATE))
-	$(call flat_summary,estimate,$(FLAT_ESTIMATE))
+	@rm -f $(FLAT_ESTIMATE)/func_*.log
+	$(call flat_corner,slow,estimate,$(TOP)/5_place.v,$(PIPE)/5_place.v,$(FLAT_ESTIMATE)/sav_top.spef,$(FLAT_ESTIMATE)/sav_pipe.spef,$(FLAT_ESTIMATE),func)
+	$(call flat_corner,fast,estimate,$(TOP)/5_place.v,$(PIPE)/5_place.v,$(FLAT_ESTIMATE)/sav_top.spef,$(FLAT_ESTIMATE)/sav_pipe.spef,$(FLAT_ESTIMATE),func)
+	$(call flat_summary,4,estimate,$(FLAT_ESTIMATE))
 
 # a partition's parasitics with every second net left out, a missing parasitics file and a missing netlist
 FLAT_BAD = $(FLAT)/bad
