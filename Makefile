@@ -46,7 +46,7 @@ endef
 FORCE:
 
 .PHONY: FORCE pipe-synth pipe-floorplan pipe-grid pipe-scan pipe-place pipe-cts pipe-global-route pipe-route pipe-gds pipe-abstract pipe-clock-report pipe-route-picture \
-	pipe-timing pipe-congestion pipe-picture pipe-early \
+	pipe-timing pipe-congestion pipe-picture pipe-early pipe-header-window \
 	top-synth top-floorplan top-grid top-scan top-place top-cts top-global-route top-route top-eco top-gds top-clock-report \
 	top-route-picture top-bump-sources gds top-timing top-congestion top-picture top-early \
 	check-floorplan check-floorplan-on check-slvt check-bad-floorplan check-bad-slvt clean-flow
@@ -155,10 +155,25 @@ pipe-route-picture: $(PIPE)/final/sav_pipe.def
 	$(call run_logged,$(PIPE)/logs/8_picture.log,layout picture,env QT_QPA_PLATFORM=offscreen LEF_FILES="$(PIPE_LEFS)" \
 		DEF_FILE=$(PIPE)/final/sav_pipe.def IMAGE_FILE=$(abspath $(PIPE)/reports/8_route.png) RESOLUTION=0.25 openroad -exit -no_splash flow/picture.tcl)
 
+# header capture flops
+# for hdr_valid and the family bit of each lane, every endpoint inside the partition with its clock
+# arrival against the mean register latency, its depth from the pin, its distance and both slacks
+HEADER_PORTS = hdr_valid[0] hdr_valid[1] hdr_key[48] hdr_key[120]
+define header_window
+	$(call run_logged,$(PIPE)/reports/header_window_$(1).rpt,header window $(1),env $(PIPE_ENV) CORNER=$(1) \
+		LIB_FILES="$(PIPE_LIBS_$(call uc,$(1)))" SPEF_FILE=$(PIPE)/final/sav_pipe.$(1).spef INPUT_DB=$(PIPE)/final/sav_pipe.odb \
+		PORTS="$(HEADER_PORTS)" $(PNR) scripts/header_window.tcl)
+	@grep -A40 '^corner' $(PIPE)/reports/header_window_$(1).rpt
+endef
+
+pipe-header-window: $(PIPE)/final/sav_pipe.def
+	$(call header_window,slow)
+	$(call header_window,fast)
+
 # partition views
-# each corner's view is written in a session of its own, from the func constraints without set_driving_cell
-# and without derates, since the top derates the view's arcs as it derates any cell. derated here as well,
-# the arcs to the verdict outputs read about 15 ps slower at the top than in flat timing
+# each corner's view is written in a session of its own, from the func constraints without set_driving_cell.
+# the derates stay, so that the view's setup and hold checks carry the partition's own variation. its
+# clock-to-output arcs come out without derate, and the top derates them as it derates any cell
 PIPE_VIEW = $(PIPE)/abstract
 PIPE_CORNERS = slow typical fast
 kit_slow = SS
@@ -171,7 +186,7 @@ pipe-abstract: $(PIPE_VIEW)/sav_pipe.lef $(PIPE_CORNERS:%=$(PIPE_VIEW)/sav_pipe_
 
 $(PIPE_VIEW)/view.sdc: constraints/sav_pipe.func.sdc
 	@mkdir -p $(@D)
-	grep -v -e set_driving_cell -e set_timing_derate $< > $@
+	grep -v -e set_driving_cell $< > $@
 
 $(PIPE_VIEW)/lef.sum: FORCE | $(PIPE)/final/sav_pipe.def
 	$(call stage_sum,$(PIPE)/final/sav_pipe.def flow/abstract_lef.tcl,)
@@ -297,6 +312,8 @@ $(TOP)/final/sav_top.def: $(TOP)/9_eco.sum
 		TOP_SPEF_STEM=$(TOP)/final/sav_top PIPE_SPEF_STEM=$(PIPE)/final/sav_pipe SWAP_FILE=$(TOP)/eco/header_swaps.txt $(PNR) flow/header_flat.tcl)
 	$(call run_logged,$(TOP)/logs/9_header_apply.log,top header flavors,env $(TOP_ENV) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/final/sav_top.odb \
 		SWAP_FILE=$(TOP)/eco/header_swaps.txt $(PNR) flow/header_apply.tcl)
+	$(call run_logged,$(TOP)/logs/9_extract_final.log,top parasitics and reports of the final layout,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) \
+		DEF_FILE=$(TOP)/final/sav_top.def SPEF_STEM=$(TOP)/final/sav_top REPORT_STEM=$(TOP)/reports/9_eco $(EXTRACT) flow/extract.tcl)
 
 # top gds
 # the partition's own gds goes in with the standard cells
@@ -392,7 +409,8 @@ clean-flow:
 	rm -rf $(PIPE) $(TOP) $(CHECKS)
 
 # top abstract
-# the same scripts as the partition's, one session a corner, with the partition's view of that corner
+# the same scripts as the partition's, one session a corner, with the partition's view of that corner.
+# the checks carry the top's own variation on top of the partition's, which its view already holds
 TOP_VIEW = $(TOP)/abstract
 .PHONY: top-abstract handoff
 .SECONDARY: $(PIPE_CORNERS:%=$(TOP_VIEW)/lib_%.sum)
@@ -401,7 +419,7 @@ top-abstract: $(TOP_VIEW)/sav_top.lef $(PIPE_CORNERS:%=$(TOP_VIEW)/sav_top_%.lib
 
 $(TOP_VIEW)/view.sdc: constraints/sav_top.func.sdc
 	@mkdir -p $(@D)
-	grep -v -e set_driving_cell -e set_timing_derate $< > $@
+	grep -v -e set_driving_cell $< > $@
 
 $(TOP_VIEW)/lef.sum: FORCE | $(TOP)/final/sav_top.def
 	$(call stage_sum,$(TOP)/final/sav_top.def flow/abstract_lef.tcl,)
@@ -500,7 +518,7 @@ signoff-own:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for step in "$(MAKE) equiv-eco" "$(MAKE) eco-bench" "$(MAKE) check-eco-top" \
-		"$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) flat-timing" "$(MAKE) equiv" \
+		"$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) flat-timing" "$(MAKE) view-against-flat" "$(MAKE) equiv" \
 		"$(MAKE) check-floorplan" "$(MAKE) check-slvt" "$(MAKE) check-route" "$(MAKE) bench"; do \
 		echo "== $$step" >> $(SIGNOFF_LOGS)/own.log; $$step >> $(SIGNOFF_LOGS)/own.log 2>&1 || failed="$$failed\n  $$step"; \
 	done; \

@@ -11,6 +11,9 @@ set_clock_uncertainty -setup 40 [get_clocks s_axi_aclk]
 set_clock_uncertainty -hold 10 [get_clocks s_axi_aclk]
 
 # on-chip variation
+# the partition's views hold its own variation in their setup and hold checks. these derates scale the
+# delays of cells and wires and no check, so the views' clock-to-output arcs are derated here once and
+# their checks not again
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # the srams and register files have a typical view only, so their cells take a derate of 10%

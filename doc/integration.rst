@@ -199,7 +199,17 @@ Views
        steps read after mode ``func``
 
 Each Liberty view is written in a session that holds one corner, from the mode ``func``
-constraints without their driving cells, with the routed clock tree's latency in its arcs.
+constraints without their driving cells, with the routed clock tree's latency in its arcs. The
+constraints keep their 5% derates, so every setup and hold check of a view already holds the block's
+own on-chip variation, on its clock tree and on the logic behind the pin. The clock-to-output arcs
+are written without derate, because the writer takes no derate into delay arcs and one table cannot
+hold an early and a late delay.
+
+The level above must therefore derate a view's delay arcs as it derates any cell, and must never
+derate its checks (``set_timing_derate -cell_check``). The top's own constraints follow that rule.
+Their 5% derates name no kind, so they scale the delays of cells and wires, the partition's
+clock-to-output arcs among them, and leave every check alone. Read this way, each port of both levels
+reads through the views within 2 ps of flat timing or worse (``make view-against-flat``).
 
 Margins
 -------
@@ -252,13 +262,12 @@ The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 
 for later changes. The top keeps 0.1 to 0.3% of its drop share, and its worst clock pin reads 33.0 ps
 of slew at TT against 60 ps. ``signoff/pending`` lists the open items with their causes.
 
-The partition's views carry its own clock latency without the 5% derate that flat timing applies to
-it, so flat timing reads the header inputs 8 to 14 ps worse in setup and 23 to 27 ps worse in hold than
-the top does through the views. Inside the partition each ``hdr_valid`` input has a narrow window
-between its setup into the update error flag and its hold into the lane's occupied flag. The top's
-flow therefore settles the flavors of the cells on each header input in flat timing
-(``flow/header_flat.tcl``); the narrowest margins left are +6.7 ps of setup and +2.6 ps of hold. A chip
-that moves the header inputs' timing at its level must time them flat.
+Inside the partition each ``hdr_valid`` input has a narrow window between its setup into the update
+error flag and its hold into the lane's occupied flag. The top's flow settles the flavors of the cells
+on each header input in flat timing (``flow/header_flat.tcl``). Since the views carry the partition's
+variation, the top's timing through them reads the header inputs as flat timing does, and the chip
+can time every port of ``sav_top`` through its view. The figures of the build with these views are in
+run r14.
 
 The SDC files source the sign-off command's constraint helper, which places each port budget at the
 mean clock arrival of the level's registers. A chip flow without it gives the same budgets with

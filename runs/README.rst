@@ -230,6 +230,16 @@ block's. Areas are the die's.
      - 0
      - 0
      - 410,667
+   * - r14
+     - ``sav_top``
+     - fb27ef7
+     - detailed route and timing ECO, flat timing
+     - +3.5 (flat)
+     - 0
+     - +2.3 (flat)
+     - 0
+     - 0 (router)
+     - 410,667
 
 Records
 -------
@@ -256,3 +266,6 @@ Records
   ``--release``.
 - ``r13_release.rst``: the first ``make signoff`` that ran all four configurations to their end, with
   r12's figures, and both partitions and the base top with ``--release`` on its build.
+- ``r14_views_with_variation.rst``: views whose checks carry the block's own variation, port slack
+  through the views against flat timing, flat timing in mode shift, and the header capture flops
+  inside the partition.

@@ -29,13 +29,24 @@ foreach instance $instances {
     read_spef -path $instance $::env(PIPE_SPEF)
 }
 
-# constraints of mode func
+# constraints of the mode
 # routed levels have their clock trees, so the clocks are propagated, and the constraint helper takes
 # the mean arrival at the registers for the port budgets
 if {!$estimate} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+# the port budgets count from the top's own registers, as in the top's timing through the views
+set file [open $::env(SDC_FILE)]
+set sdc [read $file]
+close $file
+if {![regsub -line {^source /opt/signoff/sdc.tcl$} $sdc "&\nsource scripts/top_reference.tcl" sdc]} {
+    error "flat_timing: $::env(SDC_FILE) no longer sources the budget helper"
+}
+set sdc_file $::env(REPORT_DIR)/${corner}.sdc
+set file [open $sdc_file w]
+puts -nonewline $file $sdc
+close $file
+read_sdc $sdc_file
 if {!$estimate} {
     set_propagated_clock [all_clocks]
 }
@@ -86,5 +97,5 @@ foreach side {max min} check {setup hold} {
 
 set label [expr {$estimate ? "estimate" : "final"}]
 foreach {check wns tns} $results {
-    puts [format "flat %s %s %s: wns %s ps, tns %s ps" $label $corner $check $wns $tns]
+    puts [format "flat %s %s %s %s: wns %s ps, tns %s ps" $label $::env(MODE) $corner $check $wns $tns]
 }
