@@ -153,7 +153,7 @@ $(PIPE)/reports/clock_%.rpt: $(PIPE)/final/sav_pipe.def flow/clock_report.tcl
 
 pipe-route-picture: $(PIPE)/final/sav_pipe.def
 	$(call run_logged,$(PIPE)/logs/8_picture.log,layout picture,env QT_QPA_PLATFORM=offscreen LEF_FILES="$(PIPE_LEFS)" \
-		DEF_FILE=$(PIPE)/final/sav_pipe.def IMAGE_FILE=$(abspath $(PIPE)/reports/8_route.png) RESOLUTION=0.25 openroad -exit -no_splash flow/picture.tcl)
+		DEF_FILE=$(PIPE)/final/sav_pipe.def IMAGE_FILE=$(abspath $(PIPE)/reports/8_route.png) RESOLUTION=0.5 openroad -exit -no_splash flow/picture.tcl)
 
 # header capture flops
 # for hdr_valid and the family bit of each lane, every endpoint inside the partition with its clock

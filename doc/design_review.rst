@@ -136,18 +136,21 @@ Plan review
      - The top's share of the drop depends on the bump model. At a similar power density, one
        point source per bump gives about 2.7% and a feed spread over each pad about 1.3% (both
        estimates), against a first top share of 2.2%.
-     - open
+     - closed
      - The limit is split as 0.5% in the partition, which is fed over all its M5 pins, and 2.5% at
        the top. The specification states the bump pitch, and the drop analysis takes those sites
-       as its sources. The top's drop is 8.4% on this model (run r05), so this stays open.
-     - top ir check
+       as its sources, each spread over the straps under its pad. In release run r13 the top's drop
+       is 2.40% on VDD and 2.23% on VSS and the partition's 0.20% and 0.22%, each within its share.
+     - top ir check (passes in run r13)
    * - R19
      - A trunk padded with cells could reach ``u_pipe0`` and ``u_pipe3`` about 50 ps apart at FF
        (estimate).
-     - open
+     - closed
      - Every branch of the trunk is built from the same buffers and wire length. On the built tree
-       the four partition clock pins arrive within 3.2 ps at SS and 2.8 ps at FF (run r04).
-     - flat timing at both corners, port skew in sign-off timing (clocks passes in run r05)
+       the four partition clock pins arrive within 1 ps of each other at SS and FF since the
+       trunk's split was balanced (run r09). In release run r13 the top's clock and port skew
+       checks pass in sign-off and flat timing passes at both corners.
+     - flat timing at both corners, port skew in sign-off timing (both pass in run r13)
 
 Second reading of the plan
 --------------------------

@@ -7,7 +7,9 @@ state and a flowspec action, 34 cycles after the header. The block is built on A
 four copies of one hardened pipe (`sav_pipe`) under a top level (`sav_top`) that holds the AXI4-Lite
 port, the update journal and the packet counters.
 
-![sav_pipe routed](runs/images/r03_sav_pipe_route.png)
+![sav_pipe routed, release run r13](runs/images/r13_sav_pipe_route.png)
+
+The routed partition of release run r13, drawn by `make pipe-route-picture` from its final DEF.
 
 ## Targets
 
