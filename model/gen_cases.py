@@ -61,9 +61,10 @@ TRAFFIC_BURST = 3
 TRAFFIC_RANDOM = 4
 TRAFFIC_CLOSED = 0x10
 
-MAX_VERSIONS = 16
+MAX_VERSIONS = 32
 MAX_HEADERS = 4096
-MAX_ACTIONS = 4096
+MAX_ACTIONS = 16384
+MAX_OPS = 16384
 
 
 def read_lanes(root):
@@ -304,7 +305,7 @@ class Case:
                 for v in range(len(self.versions)):
                     for p in range(PIPES):
                         states |= self.state(v, p, key) << (2 * (4 * v + p))
-                f.write("%032x%018x\n" % (states, key))
+                f.write("%0*x%018x\n" % (PIPES * MAX_VERSIONS // 2, states, key))
         lines = []
         for v, (memories, _, _) in enumerate(self.versions):
             for p in range(PIPES):
@@ -312,6 +313,7 @@ class Case:
                     if value:
                         lines.append("%013x\n" % ((v << 44) | (p << 40) | (row << 32) | value))
         assert len(lines) < MAX_ACTIONS, "%s: %d action lines" % (self.name, len(lines))
+        assert len(self.ops) < MAX_OPS, "%s: %d script operations" % (self.name, len(self.ops))
         with open(base + ".act", "w") as f:
             f.write(GENERATOR + "\n")
             f.writelines(lines)
@@ -1199,9 +1201,8 @@ def uniform_addresses(case):
     return out
 
 
-# a distinct action in every row of the 32 peers with an even number of set bits, eight rows a
-# batch in each pipe. Every peer is looked up in every state, so two rows that differ in a single
-# address bit hold a written value on one side and zero or another value on the other.
+# a distinct action in every row of states 0 to 2, eight rows a batch in each pipe. Every peer is
+# looked up in every state, so two rows that differ in a single address bit read different values
 def action_sweep(case):
     rng = case.rng
     addresses = uniform_addresses(case)
@@ -1214,21 +1215,24 @@ def action_sweep(case):
     case.traffic(TRAFFIC_SEVEN, start, len(keys))
     case.idle(100)
 
-    rows = [(peer, state) for peer in range(64) if even_peer(peer) for state in SWEEP_STATES]
+    rows = [(peer, state) for peer in range(64) for state in SWEEP_STATES]
     rng.shuffle(rows)
     for first in range(0, len(rows), OVERLAY_ENTRIES):
         batch = Batch(case.system, rng)
         for peer, state in rows[first:first + OVERLAY_ENTRIES]:
             for p in range(PIPES):
-                batch.action(1 << p, peer, state, fresh_action(case, rng, batch, p))
+                batch.action(1 << p, peer, state, fresh_action(case, rng, batch, [p]))
         case.load(batch, None)
     case.idle(every_lane(keys))
+    for p in range(PIPES):
+        values = [case.system.pipes[p].actions[4 * peer + state] for peer, state in rows]
+        assert len(set(values)) == len(rows) and all(values), "%s: action rows of pipe %d not distinct" % (case.name, p)
     return keys
 
 
-def fresh_action(case, rng, batch, pipe):
-    taken = set(case.system.pipes[pipe].actions)
-    taken.update(value for mask, _, value in batch.actions if mask >> pipe & 1)
+def fresh_action(case, rng, batch, pipes):
+    taken = set(value for p in pipes for value in case.system.pipes[p].actions)
+    taken.update(value for mask, _, value in batch.actions if any(mask >> p & 1 for p in pipes))
     while True:
         value = rng.getrandbits(32)
         if value not in taken:
@@ -1236,7 +1240,7 @@ def fresh_action(case, rng, batch, pipe):
 
 
 # every single-byte strobe and some mixed ones on each JDATA register, then a batch whose every
-# entry is assembled a byte at a time: an IPv6 route trie and eight actions of odd peers
+# entry is assembled a byte at a time: an IPv6 route trie and eight new actions of odd peers
 def strobes(case, keys):
     rng = case.rng
     for w in range(4):
@@ -1257,10 +1261,9 @@ def strobes(case, keys):
     routes = tables.directed()[0][0]
     pointer = batch.build_routes(routes, all_pipes())
     batch.stage_root(2, pointer, True, 0xF)
-    odd = [(peer, state) for peer in range(64) if not even_peer(peer) for state in SWEEP_STATES
-           if not case.system.pipes[0].actions[4 * peer + state]]
+    odd = [(peer, state) for peer in range(64) if not even_peer(peer) for state in SWEEP_STATES]
     for peer, state in rng.sample(odd, OVERLAY_ENTRIES):
-        batch.action(0xF, peer, state, fresh_action(case, rng, batch, 0))
+        batch.action(0xF, peer, state, fresh_action(case, rng, batch, all_pipes()))
     case.load(batch, {2: (routes, [])}, bytewise=True)
     case.idle(every_lane(keys))
 

@@ -10,7 +10,7 @@ BENCH_RUNS ?= test=rpki_directed test=family_split test=random_tables,seed=1 tes
 	test=sustained test=random_tables,seed=2
 
 BENCH_SOURCES = rtl/sav_pkg.sv $(filter-out rtl/sav_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-	$(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) tb/sav_tb.sv
+	$(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) tb/sav_tb.sv tb/sav_sram_check.sv
 BENCH_CASES = $(wildcard tests/cases/*.axi tests/cases/*.hdr tests/cases/*.act)
 BENCH_BINARY = $(BENCH_BUILD)/verilator/Vsav_tb
 

@@ -11,8 +11,8 @@ module sav_tb;
   localparam int RING = 64;
   localparam int MAX_OPS = 16384;
   localparam int MAX_HEADERS = 4096;
-  localparam int MAX_ACTIONS = 4096;
-  localparam int VERSIONS = 16;
+  localparam int MAX_ACTIONS = 16384;
+  localparam int VERSIONS = 32;
   localparam int LOG_SIZE = 8192;
   localparam int AXI_TIMEOUT = 6000;
   localparam int DONE_TIMEOUT = 200000;
@@ -205,6 +205,11 @@ module sav_tb;
   logic [15:0] async_write_addr;
   logic [31:0] async_write_data;
   logic [1:0] async_write_resp;
+
+  // sram enable check, which tb/sav_sram_check.sv binds in where the build lists it
+  bit sram_check_bound;
+  int sram_reads [4];
+  int sram_writes [4];
 
   task automatic fail(input string message);
     errors++;
@@ -925,6 +930,11 @@ module sav_tb;
     write_accepted = 0;
     read_accepted = 0;
     async_count = 0;
+    sram_check_bound = 0;
+    for (int n = 0; n < 4; n++) begin
+      sram_reads[n] = 0;
+      sram_writes[n] = 0;
+    end
     for (int i = 0; i < LANE_COUNT; i++) begin
       lane_min[i] = 0;
       burst_left[i] = 0;
@@ -989,6 +999,14 @@ module sav_tb;
     if (during_batch > 0) begin
       $display("note: %0d verdicts sampled while a batch was applied, %0d of them on the new tables", during_batch,
                switched_early);
+    end
+    if (sram_check_bound) begin
+      $display("note: sram reads checked: %0d level, %0d result, %0d bucket, %0d action", sram_reads[0], sram_reads[1],
+               sram_reads[2], sram_reads[3]);
+      $display("note: sram writes seen: %0d level, %0d result, %0d bucket, %0d action", sram_writes[0], sram_writes[1],
+               sram_writes[2], sram_writes[3]);
+    end else begin
+      $display("note: sram enable check not in this build");
     end
     if (verdicts > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
