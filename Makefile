@@ -518,7 +518,7 @@ signoff-own:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for step in "$(MAKE) equiv-eco" "$(MAKE) eco-bench" "$(MAKE) check-eco-top" \
-		"$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) flat-timing" "$(MAKE) view-against-flat" "$(MAKE) equiv" \
+		"$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) flat-timing" "$(MAKE) view-against-flat" "$(MAKE) view-against-flat-shift" "$(MAKE) equiv" \
 		"$(MAKE) check-floorplan" "$(MAKE) check-slvt" "$(MAKE) check-route" "$(MAKE) bench"; do \
 		echo "== $$step" >> $(SIGNOFF_LOGS)/own.log; $$step >> $(SIGNOFF_LOGS)/own.log 2>&1 || failed="$$failed\n  $$step"; \
 	done; \

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Compares port slack through the timing views with flat timing.
 
-Reads the port slack files that scripts/port_slack.tcl writes for each mode and corner, prints a table
-for the ports of pipe 0 and the top's AXI4-Lite ports, a summary for every port group, and fails when a
+Reads the port slack files that scripts/port_slack.tcl writes for each configuration and corner in one
+mode of the constraints (func or shift), prints a table for the ports of pipe 0 and the top's AXI4-Lite
+ports, a summary for every port group, and fails when a
 port reads more than the allowed margin better through a view than flat, or when a file is missing,
 short or unreadable.
 """
@@ -14,6 +15,8 @@ ALLOWED_PS = 2.0
 LANES = 2
 KEY_BITS = 72
 VERDICT_BITS = 51
+SCAN_CHAINS = 8
+MODES = ("func", "shift")
 CHECKS = (("slow", 0, "setup at SS"), ("fast", 1, "hold at FF"))
 # the asynchronous resets reach only the clear pins of the synchronizers' first stages, and are bounded
 # by set_max_delay instead of a check, so a view holds no arc for them and the chip keeps the block's bound
@@ -44,7 +47,7 @@ def group(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def pipe0_ports():
+def pipe0_ports(mode):
     ports = []
     for lane in range(LANES):
         ports += [f"hdr_valid[{lane}]", f"hdr_key[{lane * KEY_BITS}]", f"hdr_key[{lane * KEY_BITS + 48}]",
@@ -52,10 +55,12 @@ def pipe0_ports():
     for lane in range(LANES):
         ports += [f"vrd_valid[{lane}]", f"vrd_data[{lane * VERDICT_BITS}]",
                   f"vrd_data[{(lane + 1) * VERDICT_BITS - 1}]"]
+    if mode == "shift":
+        ports += [f"scan_in[0]", f"scan_in[{SCAN_CHAINS - 1}]", f"scan_out[0]", f"scan_out[{SCAN_CHAINS - 1}]"]
     return ports
 
 
-def main(folder):
+def main(folder, sdc_mode):
     data = {(mode, corner): read(f"{folder}/{mode}_{corner}.txt")
             for mode in ("flat", "views", "top_view") for corner in ("slow", "fast")}
     flat_ports = set(data[("flat", "slow")])
@@ -63,10 +68,10 @@ def main(folder):
         if set(slack) != flat_ports:
             sys.exit(f"view_against_flat: {key[0]} {key[1]} times other ports than flat timing")
 
-    print("Slack in ps of the ports of pipe 0 and of the top's AXI4-Lite ports")
+    print(f"Slack in ps of the ports of pipe 0 and of the top's AXI4-Lite ports, mode {sdc_mode}")
     print(f"{'port':<16} {'check':<12} {'flat':>8} {'views':>8} {'top view':>9}")
     axi = sorted(port for port in flat_ports if port.startswith("s_axi_"))
-    for port in pipe0_ports() + axi:
+    for port in pipe0_ports(sdc_mode) + axi:
         if port not in flat_ports:
             sys.exit(f"view_against_flat: flat timing has no port {port}")
         for corner, index, check in CHECKS:
@@ -107,7 +112,7 @@ def main(folder):
                         failures += 1
     for mode, _ in VIEWS:
         if untimed_flat[mode]:
-            print(f"{mode}: {len(untimed_flat[mode])} ports that flat timing leaves untimed in mode func (constant or unclocked)"
+            print(f"{mode}: {len(untimed_flat[mode])} ports that flat timing leaves untimed in mode {sdc_mode} (constant or unclocked)"
                   " are timed only through the view")
     for port in sorted(exempt):
         print(f"not compared through the top's view: {port} ({NO_ARC[port]})")
@@ -119,6 +124,6 @@ def main(folder):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        sys.exit("usage: view_against_flat.py FOLDER")
-    sys.exit(main(sys.argv[1]))
+    if len(sys.argv) != 3 or sys.argv[2] not in MODES:
+        sys.exit("usage: view_against_flat.py FOLDER func|shift")
+    sys.exit(main(sys.argv[1], sys.argv[2]))
