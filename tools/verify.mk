@@ -201,7 +201,7 @@ define flat_summary
 		if (low) {print "FLAT TIMING FAIL: " low " of $(1) checks with negative slack"; exit 1} print "FLAT TIMING PASS"}'
 endef
 
-.PHONY: flat-timing flat-timing-estimate flat-timing-bad view-against-flat view-against-flat-bad
+.PHONY: flat-timing flat-timing-estimate flat-timing-bad view-against-flat view-against-flat-shift view-against-flat-bad
 
 FLAT_PARASITICS = final
 flat-timing:
@@ -215,41 +215,63 @@ flat-timing:
 
 # port slack through the views against flat timing
 # each session holds one corner. the top's own view is timed in a wrapper against the latency of the
-# reference register that the session with the partition's views finds
+# reference register that the session with the partition's views finds. both modes are compared, each
+# in a folder of its own
 VIEW_FLAT = $(VERIFY)/view_against_flat
+VIEW_FLAT_SHIFT = $(VERIFY)/view_against_flat_shift
 view_libs = $(call std_libs,$(kit_$(2))) $(1)
+# configuration, corner, libraries, netlists, parasitics, mode, folder, ports whose paths are kept
 define port_slack
-	@mkdir -p $(VIEW_FLAT)
-	@env MODE=$(1) CORNER=$(2) OUT_FILE=$(VIEW_FLAT)/$(1)_$(2).txt LIB_FILES="$(3)" NETLISTS="$(4)" SPEF_FILES="$(5)" \
-		REFERENCE_FILE=$(VIEW_FLAT)/views_$(2).reference SDC_FILE=constraints/sav_top.func.sdc \
-		REPORT_PORTS="hdr_valid[0] vrd_data[0]" $(VERIFY_PNR) scripts/port_slack.tcl > $(VIEW_FLAT)/$(1)_$(2).log 2>&1 \
-		|| { tail -n 20 $(VIEW_FLAT)/$(1)_$(2).log; exit 1; }
-	@grep '^port_slack:' $(VIEW_FLAT)/$(1)_$(2).log
+	@mkdir -p $(7)
+	@env MODE=$(1) CORNER=$(2) OUT_FILE=$(7)/$(1)_$(2).txt LIB_FILES="$(3)" NETLISTS="$(4)" SPEF_FILES="$(5)" \
+		REFERENCE_FILE=$(7)/views_$(2).reference SDC_FILE=constraints/sav_top.$(6).sdc \
+		REPORT_PORTS="$(8)" $(VERIFY_PNR) scripts/port_slack.tcl > $(7)/$(1)_$(2).log 2>&1 \
+		|| { tail -n 20 $(7)/$(1)_$(2).log; exit 1; }
+	@grep '^port_slack:' $(7)/$(1)_$(2).log
 endef
+VIEW_LIBS_slow = $(call view_libs,$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_slow.lib,slow)
+VIEW_LIBS_fast = $(call view_libs,$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_fast.lib,fast)
+TOP_VIEW_LIBS_slow = $(call view_libs,$(TOP_VIEW)/sav_top_slow.lib,slow)
+TOP_VIEW_LIBS_fast = $(call view_libs,$(TOP_VIEW)/sav_top_fast.lib,fast)
+FLAT_NETLISTS = $(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST)
 
 view-against-flat: top-abstract
 	@rm -rf $(VIEW_FLAT)
-	$(call port_slack,flat,slow,$(call flat_libs,slow),$(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_slow) $(FLAT_PIPE_SPEF_slow))
-	$(call port_slack,views,slow,$(call view_libs,$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_slow.lib,slow),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow))
-	$(call port_slack,top_view,slow,$(call view_libs,$(TOP_VIEW)/sav_top_slow.lib,slow),$(FLAT_TOP_NETLIST),)
-	$(call port_slack,flat,fast,$(call flat_libs,fast),$(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST),$(FLAT_TOP_SPEF_fast) $(FLAT_PIPE_SPEF_fast))
-	$(call port_slack,views,fast,$(call view_libs,$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PIPE_VIEW)/sav_pipe_fast.lib,fast),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_fast))
-	$(call port_slack,top_view,fast,$(call view_libs,$(TOP_VIEW)/sav_top_fast.lib,fast),$(FLAT_TOP_NETLIST),)
-	@python3 scripts/view_against_flat.py $(VIEW_FLAT) > $(VIEW_FLAT)/table.txt; status=$$?; \
+	$(call port_slack,flat,slow,$(call flat_libs,slow),$(FLAT_NETLISTS),$(FLAT_TOP_SPEF_slow) $(FLAT_PIPE_SPEF_slow),func,$(VIEW_FLAT),hdr_valid[0] vrd_data[0])
+	$(call port_slack,views,slow,$(VIEW_LIBS_slow),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow),func,$(VIEW_FLAT),hdr_valid[0] vrd_data[0])
+	$(call port_slack,top_view,slow,$(TOP_VIEW_LIBS_slow),$(FLAT_TOP_NETLIST),,func,$(VIEW_FLAT),hdr_valid[0] vrd_data[0])
+	$(call port_slack,flat,fast,$(call flat_libs,fast),$(FLAT_NETLISTS),$(FLAT_TOP_SPEF_fast) $(FLAT_PIPE_SPEF_fast),func,$(VIEW_FLAT),hdr_valid[0] vrd_data[0])
+	$(call port_slack,views,fast,$(VIEW_LIBS_fast),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_fast),func,$(VIEW_FLAT),hdr_valid[0] vrd_data[0])
+	$(call port_slack,top_view,fast,$(TOP_VIEW_LIBS_fast),$(FLAT_TOP_NETLIST),,func,$(VIEW_FLAT),hdr_valid[0] vrd_data[0])
+	@python3 scripts/view_against_flat.py $(VIEW_FLAT) func > $(VIEW_FLAT)/table.txt; status=$$?; \
 		grep -E '^(FAIL|VIEW|not compared|[a-z_]+: [0-9]+ ports)' $(VIEW_FLAT)/table.txt | head -n 20; exit $$status
 
-# a view that reads one header input 3 ps better than flat, and a missing slack file
+view-against-flat-shift: top-abstract
+	@rm -rf $(VIEW_FLAT_SHIFT)
+	$(call port_slack,flat,slow,$(call flat_libs,slow),$(FLAT_NETLISTS),$(FLAT_TOP_SPEF_slow) $(FLAT_PIPE_SPEF_slow),shift,$(VIEW_FLAT_SHIFT),scan_in[0] scan_out[0])
+	$(call port_slack,views,slow,$(VIEW_LIBS_slow),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow),shift,$(VIEW_FLAT_SHIFT),scan_in[0] scan_out[0])
+	$(call port_slack,top_view,slow,$(TOP_VIEW_LIBS_slow),$(FLAT_TOP_NETLIST),,shift,$(VIEW_FLAT_SHIFT),scan_in[0] scan_out[0])
+	$(call port_slack,flat,fast,$(call flat_libs,fast),$(FLAT_NETLISTS),$(FLAT_TOP_SPEF_fast) $(FLAT_PIPE_SPEF_fast),shift,$(VIEW_FLAT_SHIFT),scan_in[0] scan_out[0])
+	$(call port_slack,views,fast,$(VIEW_LIBS_fast),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_fast),shift,$(VIEW_FLAT_SHIFT),scan_in[0] scan_out[0])
+	$(call port_slack,top_view,fast,$(TOP_VIEW_LIBS_fast),$(FLAT_TOP_NETLIST),,shift,$(VIEW_FLAT_SHIFT),scan_in[0] scan_out[0])
+	@python3 scripts/view_against_flat.py $(VIEW_FLAT_SHIFT) shift > $(VIEW_FLAT_SHIFT)/table.txt; status=$$?; \
+		grep -E '^(FAIL|VIEW|not compared|[a-z_]+: [0-9]+ ports)' $(VIEW_FLAT_SHIFT)/table.txt | head -n 20; exit $$status
+
+# a view that reads one header input 3 ps better than flat, a missing slack file, and no mode
 view-against-flat-bad:
 	@rm -rf $(VIEW_FLAT)_bad && mkdir -p $(VIEW_FLAT)_bad
 	@cp $(VIEW_FLAT)/*.txt $(VIEW_FLAT)_bad/
 	@awk '$$1 == "hdr_valid[0]" {$$2 = $$2 + 3} {print}' $(VIEW_FLAT)/views_slow.txt > $(VIEW_FLAT)_bad/views_slow.txt
-	@if python3 scripts/view_against_flat.py $(VIEW_FLAT)_bad > $(VIEW_FLAT)_bad/table.txt; then \
+	@if python3 scripts/view_against_flat.py $(VIEW_FLAT)_bad func > $(VIEW_FLAT)_bad/table.txt; then \
 		echo "view_against_flat passed a view 3 ps better than flat"; exit 1; fi
 	@grep -E '^FAIL' $(VIEW_FLAT)_bad/table.txt
 	@rm $(VIEW_FLAT)_bad/top_view_fast.txt
-	@if python3 scripts/view_against_flat.py $(VIEW_FLAT)_bad > $(VIEW_FLAT)_bad/missing.txt 2>&1; then \
+	@if python3 scripts/view_against_flat.py $(VIEW_FLAT)_bad func > $(VIEW_FLAT)_bad/missing.txt 2>&1; then \
 		echo "view_against_flat passed a missing slack file"; exit 1; fi
 	@cat $(VIEW_FLAT)_bad/missing.txt
+	@if python3 scripts/view_against_flat.py $(VIEW_FLAT) > $(VIEW_FLAT)_bad/mode.txt 2>&1; then \
+		echo "view_against_flat passed without a mode"; exit 1; fi
+	@cat $(VIEW_FLAT)_bad/mode.txt
 	@echo "view_against_flat fails as it should"
 
 # placement estimates
