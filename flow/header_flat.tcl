@@ -2,8 +2,12 @@ source $::env(SETTINGS)
 
 # header inputs in flat timing
 # the top's routed netlist with the partition's in each u_pipe instance and both levels' routed
-# parasitics at SS and FF, read as flat timing reads them. the views leave out the partition's own
-# derate, so that a header input's window inside the partition is seen only here. each header input
+# parasitics at SS and FF, read as flat timing reads them. since r14 the views hold the partition's own
+# variation and read the header inputs within 1 ps of flat timing, but this stage stays: an hdr_valid
+# input has only about 9 ps between its setup into the update error flag and its hold into a lane's
+# occupied flag, less than the eco's flavor estimate can settle. the cause is inside the partition: its
+# hold repair puts the delay that the short hdr_slot paths need on the D nets of those flags, which every
+# hdr_valid path shares, 85 ps at the slow corner on the error flag (r15). each header input
 # under the margin has its chain of top cells, from the port to the partition's pin, tried cell by cell
 # in each flavor; the flavors that leave the shorter of setup and hold longest are kept where they
 # lengthen it. only the chain's own port times through those cells, so no other path changes

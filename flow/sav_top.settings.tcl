@@ -129,14 +129,17 @@ set eco_setup_margin 40
 # routing session's own extraction it read the crossings from s_axi_aclk to clk 37 ps more optimistic
 # at the fast corner than sign-off, and its hold cells aimed at 40 ps; now they aim at 10
 set eco_hold_margin 10
-# the partition's views leave out the derate of its own tree, about 13 ps of hold at the fast corner in
-# flat timing. header inputs keep that much over the hold margin, and get a delay cell (31 ps at the slow
-# corner) only where setup keeps its margin after it
+# header inputs keep this much over the hold margin, and get a delay cell (31 ps at the slow corner) only
+# where setup keeps its margin after it. the figure was the derate of the partition's own tree, about
+# 13 ps of hold at the fast corner, while the views left it out (up to r13); the views hold it since r14,
+# and the figure stays as extra hold margin on the header inputs until a release run without it
 set header_ports {hdr_valid[*] hdr_key[*]}
 set view_inside_derate 15
 set hold_cell_slow_delay 31
 # flat timing read the header inputs 8 to 14 ps under the flow's setup slack and 23 to 27 ps under its hold
-# slack in runs r09 and r10
+# slack in runs r09 and r10, with views that left out the partition's variation. the views hold it since
+# r14 and read every header input within 1 ps of flat timing, so these gaps now only bias the flavor
+# estimate of the eco toward hold; header_flat.tcl settles each input on flat timing's own figures
 set header_setup_gap 12
 set header_hold_gap 25
 set header_margin 10

@@ -31,8 +31,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # header input buffers
-# flat timing reads a header input's setup about 12 ps under the views' figure and its hold about 25 ps
-# under it (runs r09 and r10), and an input buffer of the regular flavor takes about 17 ps more than the
+# flat timing read a header input's setup about 12 ps under the views' figure and its hold about 25 ps
+# under it (runs r09 and r10, views without the partition's variation), and an input buffer of the regular flavor takes about 17 ps more than the
 # slvt one at the slow corner and 4 ps more at the fast one. a header input whose shorter side in those
 # terms is under the margin gets the flavor of input buffer that lengthens that side: slvt where setup
 # is shorter, regular where hold is. a swap that leaves the shorter side no longer is taken back. a cell
@@ -264,9 +264,8 @@ proc pad_hold {paths} {
 
 # hold cells on header inputs
 # the hold repair on global routes buffered some header inputs that the routed parasitics show with hold
-# to spare, and the partition's views leave out the derate of the tree inside the partition, which flat
-# timing applies. on a header input whose setup is under the margin, a hold cell of that repair is taken out
-# where the fast corner keeps the hold margin and that derate after it
+# to spare. on a header input whose setup is under the margin, a hold cell of that repair is taken out
+# where the fast corner keeps the hold margin and the header's extra hold margin after it
 proc pin_arrival {pin side} {
     set time [get_property [get_pins $pin] arrival_$side]
     if {![string is double -strict $time]} {
@@ -354,8 +353,8 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hol
 pad_hold $stage_paths
 pad_hold [find_timing_paths -path_delay min -from [get_clocks s_axi_aclk] -to [get_clocks clk] -corner fast \
     -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1]
-# header inputs into the partitions keep the derate of the tree inside the partition as hold margin, since
-# the views leave it out, where their setup keeps the margin with one more delay cell
+# header inputs into the partitions keep the header's extra hold margin, where their setup keeps the margin
+# with one more delay cell
 set header_paths {}
 foreach path [find_timing_paths -path_delay min -from [get_ports $header_ports] -corner fast \
     -slack_max $view_inside_derate -group_path_count 1000 -endpoint_path_count 1] {
