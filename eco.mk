@@ -61,14 +61,14 @@ $(ECO_PIPE)/final/sav_pipe.def: $(ECO_PIPE)/9_eco.sum
 	@grep -E '^(worst slack|tns)' $(ECO_PIPE)/logs/9_extract.log
 
 # revision views
-# as the base partition's: one session a corner, from the func constraints without driving cells and derates
+# as the base partition's: one session a corner, from the func constraints without driving cells, their derates kept
 eco-abstract: $(ECO_VIEW)/sav_pipe.lef $(PIPE_CORNERS:%=$(ECO_VIEW)/sav_pipe_%.lib)
 
 .SECONDARY: $(PIPE_CORNERS:%=$(ECO_VIEW)/lib_%.sum)
 
 $(ECO_VIEW)/view.sdc: constraints/sav_pipe.func.sdc
 	@mkdir -p $(@D)
-	grep -v -e set_driving_cell -e set_timing_derate $< > $@
+	grep -v -e set_driving_cell $< > $@
 
 $(ECO_VIEW)/lef.sum: FORCE | $(ECO_PIPE)/final/sav_pipe.def
 	$(call stage_sum,$(ECO_PIPE)/final/sav_pipe.def flow/abstract_lef.tcl,)
