@@ -184,7 +184,7 @@ pipe-abstract: $(PIPE_VIEW)/sav_pipe.lef $(PIPE_CORNERS:%=$(PIPE_VIEW)/sav_pipe_
 
 .SECONDARY: $(PIPE_CORNERS:%=$(PIPE_VIEW)/lib_%.sum)
 
-$(PIPE_VIEW)/view.sdc: constraints/sav_pipe.func.sdc
+$(PIPE_VIEW)/view.sdc: constraints/sav_pipe.func.sdc Makefile
 	@mkdir -p $(@D)
 	grep -v -e set_driving_cell $< > $@
 
@@ -417,7 +417,7 @@ TOP_VIEW = $(TOP)/abstract
 
 top-abstract: $(TOP_VIEW)/sav_top.lef $(PIPE_CORNERS:%=$(TOP_VIEW)/sav_top_%.lib)
 
-$(TOP_VIEW)/view.sdc: constraints/sav_top.func.sdc
+$(TOP_VIEW)/view.sdc: constraints/sav_top.func.sdc Makefile
 	@mkdir -p $(@D)
 	grep -v -e set_driving_cell $< > $@
 

@@ -66,7 +66,7 @@ eco-abstract: $(ECO_VIEW)/sav_pipe.lef $(PIPE_CORNERS:%=$(ECO_VIEW)/sav_pipe_%.l
 
 .SECONDARY: $(PIPE_CORNERS:%=$(ECO_VIEW)/lib_%.sum)
 
-$(ECO_VIEW)/view.sdc: constraints/sav_pipe.func.sdc
+$(ECO_VIEW)/view.sdc: constraints/sav_pipe.func.sdc eco.mk
 	@mkdir -p $(@D)
 	grep -v -e set_driving_cell $< > $@
 

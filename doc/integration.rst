@@ -214,9 +214,9 @@ reads through the views within 2 ps of flat timing or worse (``make view-against
 Margins
 -------
 
-The figures are sign-off's in the release run r13, one ``make signoff`` on a clean checkout of commit
-eef661b that ran all four configurations, and flat timing's on the same databases. DRC margin is
-counted in markers beyond a stock block's.
+The figures are sign-off's in release 1.1, run r16: one ``make signoff`` on a clean checkout of
+commit c3f01f4 that ran all four configurations, and flat timing's on the same databases. DRC margin
+is counted in markers beyond a stock block's.
 
 .. list-table::
    :header-rows: 1
@@ -232,42 +232,59 @@ counted in markers beyond a stock block's.
      - +12.6 ps
      - 0.20% VDD, 0.22% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r13, also with ``--release``)
+     - SIGNOFF PASS (r16, also with ``--release``)
    * - ``sav_pipe``, invalid-length
      - +40.5 ps
      - +12.5 ps
      - 0.20% VDD, 0.20% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r13, also with ``--release``)
+     - SIGNOFF PASS (r16, also with ``--release``)
    * - ``sav_top``, base
-     - +22.1 ps
-     - +2.6 ps
-     - 2.40% VDD, 2.23% VSS (limit 2.5%)
+     - +6.5 ps
+     - +1.4 ps
+     - 2.24% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF PASS (r13, also with ``--release``)
+     - SIGNOFF PASS (r16)
    * - ``sav_top``, invalid-length
-     - +22.1 ps
-     - +2.6 ps
-     - 2.40% VDD, 2.23% VSS (limit 2.5%)
+     - SAV_TOP_ECO_SETUP
+     - SAV_TOP_ECO_HOLD
+     - SAV_TOP_ECO_DROP
      - 0
-     - SIGNOFF OPEN, frozen only (r13)
-   * - flat, base
-     - +6.7 ps
-     - +2.6 ps
+     - SAV_TOP_ECO_VERDICT (r16)
+   * - flat, base, mode func
+     - +3.5 ps
+     - +2.3 ps
      -
      -
-     - FLAT TIMING PASS (r13)
+     - FLAT TIMING PASS (r16)
+   * - flat, base, mode shift
+     - +691.7 ps
+     - +2.3 ps
+     -
+     -
+     - FLAT TIMING PASS (r16)
+
+The top's worst setup and worst hold are both ``hdr_valid[5]`` into pipe 2, through the views, as in
+flat timing: the header window below is the top's true margin, and the views no longer hide any of it.
+Flat timing's worst setup is a verdict output (+3.5 ps); on the header inputs it reads +7.1 ps of
+setup and +2.3 ps of hold.
 
 The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 0.28% of its share
-for later changes. The top keeps 0.1 to 0.3% of its drop share, and its worst clock pin reads 33.0 ps
-of slew at TT against 60 ps. ``signoff/pending`` lists the open items with their causes.
+for later changes. The top keeps 0.26% of its drop share, and its worst clock pin reads 34.8 ps of
+slew at TT against 60 ps. ``signoff/pending`` lists the open items with their causes.
 
-Inside the partition each ``hdr_valid`` input has a narrow window between its setup into the update
-error flag and its hold into the lane's occupied flag. The top's flow settles the flavors of the cells
-on each header input in flat timing (``flow/header_flat.tcl``). Since the views carry the partition's
-variation, the top's timing through them reads the header inputs as flat timing does, and the chip
-can time every port of ``sav_top`` through its view. The figures of the build with these views are in
-run r14.
+Inside the partition each ``hdr_valid`` input has a narrow window, about 9 ps in flat timing, between
+its setup into the update error flag and its hold into the lane's occupied flag. The cause is in the
+partition: the hold repair puts the delay that the short ``hdr_slot`` paths need on the D nets of those
+flags, which every ``hdr_valid`` path shares, 85 ps at SS on the error flag (run r15). The top's flow
+settles the flavors of the cells on each header input in flat timing (``flow/header_flat.tcl``) to
+share the window out. Since the views carry the partition's variation, the top's timing through them
+reads the header inputs as flat timing does, and the chip can time every port of ``sav_top`` through
+its view: ``make view-against-flat`` and ``make view-against-flat-shift`` find no port in either mode
+that reads more than 2 ps better through a view than flat (run r16). The top's own view reads every
+output 22 to 87 ps more pessimistic than flat, since in the chip's wrapper it gets no reconvergence
+credit against the top's reference register, and reads ``scan_out`` in mode ``func`` through a
+clock-to-output arc although the level holds it low there.
 
 The SDC files source the sign-off command's constraint helper, which places each port budget at the
 mean clock arrival of the level's registers. A chip flow without it gives the same budgets with

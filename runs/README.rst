@@ -240,6 +240,46 @@ block's. Areas are the die's.
      - 0
      - 0 (router)
      - 410,667
+   * - r15
+     - ``sav_pipe``
+     - fb27ef7
+     - detailed route, trial (branch ``lane-input-hold``)
+     - +22.8 (flow)
+     - 0
+     - +12.9 (flow)
+     - 0
+     - not run
+     - 83,127
+   * - r15
+     - ``sav_top``
+     - fb27ef7
+     - timing ECO and flat timing, trial on r15's partition with setup to ``scan_out`` false in mode func
+     - +6.0 (flat)
+     - 0
+     - +0.1 (flat)
+     - 0
+     - not run
+     - 410,667
+   * - r16
+     - ``sav_pipe``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 83,127
+   * - r16
+     - ``sav_top``
+     - fb27ef7
+     - sign-off, SIGNOFF PASS
+     - +6.5
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 410,667
 
 Records
 -------
@@ -269,3 +309,7 @@ Records
 - ``r14_views_with_variation.rst``: views whose checks carry the block's own variation, port slack
   through the views against flat timing, flat timing in mode shift, and the header capture flops
   inside the partition.
+- ``r15_lane_input_hold.rst``: the header window taken apart path by path, the lane inputs' hold delay
+  moved ahead of their fanout in the partition, and the top's trials on it (not released).
+- ``r16_release.rst``: release 1.1, the first ``make signoff`` with views that carry the block's
+  variation, the view-against-flat table in modes func and shift, and the lock item run alone.
