@@ -215,7 +215,9 @@ Margins
 -------
 
 The figures are sign-off's in release 1.1, run r16: one ``make signoff`` on a clean checkout of
-commit c3f01f4 that ran all four configurations, and flat timing's on the same databases. DRC margin
+commit c3f01f4 that ran all four configurations, and flat timing's on the same databases. The
+revision's partition views were written again on that build with the variation that commit adff17a
+keeps in them, and the revision's top was signed off again on them. DRC margin
 is counted in markers beyond a stock block's.
 
 .. list-table::
@@ -246,11 +248,11 @@ is counted in markers beyond a stock block's.
      - 0
      - SIGNOFF PASS (r16)
    * - ``sav_top``, invalid-length
-     - SAV_TOP_ECO_SETUP
-     - SAV_TOP_ECO_HOLD
-     - SAV_TOP_ECO_DROP
+     - see ``runs/r16_release.rst``
+     - see ``runs/r16_release.rst``
+     - 2.24% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SAV_TOP_ECO_VERDICT (r16)
+     - SIGNOFF OPEN, frozen only (r16)
    * - flat, base, mode func
      - +3.5 ps
      - +2.3 ps

@@ -39,34 +39,34 @@ sav_top,bench_latency_cycles,34
 sav_top,bench_lookups_per_cycle,4
 sav_top,bench_sustained_lookups_per_cycle,3.5
 sav_top,bench_window_cycles,2159
-sav_top,cell_area_um2,2837.12
+sav_top,cell_area_um2,2784.55
 sav_top,core_area_um2,404587
 sav_top,die_area_um2,410667
 sav_top,excepted_endpoints,32
 sav_top,exceptions,9
-sav_top,hold_slack_ns,0.002646
+sav_top,hold_slack_ns,0.001406
 sav_top,max_delays_ns,0.709
 sav_top,period_ns,0.709
-sav_top,power_mw,1066.78
-sav_top,setup_slack_ns,0.022113
-sav_top,synth_cells,8269
+sav_top,power_mw,1066.57
+sav_top,setup_slack_ns,0.006525
+sav_top,synth_cells,8270
 sav_top,timed_endpoints,16874
-sav_top,wire_length_um,346637
+sav_top,wire_length_um,344359
 sav_top_eco,bench_cycles,15738
 sav_top_eco,bench_latency_cycles,34
 sav_top_eco,bench_lookups_per_cycle,4
 sav_top_eco,bench_sustained_lookups_per_cycle,3.5
 sav_top_eco,bench_window_cycles,2159
-sav_top_eco,cell_area_um2,2837.12
+sav_top_eco,cell_area_um2,2784.55
 sav_top_eco,core_area_um2,404587
 sav_top_eco,die_area_um2,410667
 sav_top_eco,excepted_endpoints,32
 sav_top_eco,exceptions,9
-sav_top_eco,hold_slack_ns,0.002646
+sav_top_eco,hold_slack_ns,0.005621
 sav_top_eco,max_delays_ns,0.709
 sav_top_eco,period_ns,0.709
-sav_top_eco,power_mw,1066.79
-sav_top_eco,setup_slack_ns,0.022113
-sav_top_eco,synth_cells,8269
+sav_top_eco,power_mw,1066.58
+sav_top_eco,setup_slack_ns,0.013809
+sav_top_eco,synth_cells,8270
 sav_top_eco,timed_endpoints,16874
-sav_top_eco,wire_length_um,346637
+sav_top_eco,wire_length_um,344359

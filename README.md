@@ -17,13 +17,16 @@ equals r13's byte for byte (SHA-256 prefix 0c1b07863e2a4350), so the picture is 
 Release 1.1 is run r16: one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
 commit c3f01f4, which rebuilt both levels and both revisions to GDS with timing views that carry the
 block's own variation, and ran the sign-off of all four configurations and the project's own checks
-to their end. Through those views the top reads its header inputs as flat timing does, and its
-setup and hold slack are those of the header window (`runs/r16_release.rst`).
+to their end in 3 h 48 min. The revision's partition views had been written without that variation;
+commit adff17a corrects them, and on the same build they were written again and the revision's top
+was signed off again. Commit 6164102 rebuilt the top from floorplan to the same final DEF, and its
+`make handoff` wrote the views of both revisions. Through the views the top reads its header inputs as
+flat timing does, and its worst setup and hold are those of the header window (`runs/r16_release.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +6.5 / +1.4 ps, both on `hdr_valid[5]` into pipe 2 | r16 |
-| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's views: SAV_TOP_ECO_SLACK | r16 |
+| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's corrected views: see `runs/r16_release.rst` | r16 |
 | flat timing across both levels, modes func and shift | slack at least 0 | func: setup at SS +3.5 ps, hold at FF +2.3 ps; shift: +691.7 / +2.3 ps | r16 |
 | header inputs in flat timing | aim of +10 ps setup and +5 ps hold | not met: `hdr_valid[5]` +7.1 / +2.3 ps; cause and a fix under trial in r15 | r16, r15 |
 | ports through the views against flat | none more than 2 ps better | none in modes func and shift; through the top's own view every input reads from 0.2 ps better to 7.1 ps worse, every output 22 to 87 ps worse | r16 |
@@ -37,7 +40,7 @@ setup and hold slack are those of the header window (`runs/r16_release.rst`).
 | DRC beyond a stock block's | none | 0; 0 | r16 |
 | ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r16 |
 | ECO equivalent to its patched RTL | proved | proved | r16, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS; both partitions also with `--release` on the r16 build; `sav_top_eco` SAV_TOP_ECO_VERDICT | r16 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS; both partitions also with `--release` on the r16 build; `sav_top_eco` SIGNOFF OPEN, frozen only (with the views written without variation; the run with corrected views is in `runs/r16_release.rst`) | r16 |
 
 The design is not signed off. Both partitions and the base top pass the whole sign-off, and flat
 timing and every other own check pass. The revision's top stays open on frozen alone, which sign-off
