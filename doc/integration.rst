@@ -248,8 +248,8 @@ is counted in markers beyond a stock block's.
      - 0
      - SIGNOFF PASS (r16)
    * - ``sav_top``, invalid-length
-     - see ``runs/r16_release.rst``
-     - see ``runs/r16_release.rst``
+     - +6.5 ps
+     - +1.4 ps
      - 2.24% VDD, 2.23% VSS (limit 2.5%)
      - 0
      - SIGNOFF OPEN, frozen only (r16)

@@ -48,9 +48,14 @@ their constraints without the derates, a rule that r14 had changed for the base 
 Commit adff17a keeps the derates for the revision too, and commit 6164102 writes each view's
 constraints again when the rule that writes them changes. The revision's views were then written again
 on this build (three sessions, 12 s; their ``hdr_valid[1]`` tables now equal the base's), and the
-revision's top was signed off again with ``--record``, from 20:34. That sign-off had not ended when
-this record was written, so its verdict is not given here, and ``runs/signoff.csv`` holds the
-revision's top rows of the first run, taken with the views without variation.
+revision's top was signed off again with ``--record``, from 20:34 to 21:51::
+
+    SIGNOFF OPEN sav_top_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+            setup/func/SS: 0.006525 ns (at least 0), hdr_valid[5] to u_pipe2/hdr_valid[1]
+            hold/func/FF: 0.001406 ns (at least 0), hdr_valid[5] to u_pipe2/hdr_valid[1]
+
+With the corrected views the revision's top reads the base top's figures to the digit, and
+``runs/signoff.csv`` holds them.
 
 The checkout stood in a folder with no specification lock beside it, so the first three sign-offs
 reported the lock item as not applicable. Once the lock was put beside it, the revision's top compared
@@ -202,8 +207,8 @@ Result
      - +13.8 / +5.6 ps
      - 2.24 / 2.23%
    * - ``sav_top_eco``, corrected views
-     - not ended when this record was written
-     - not known
+     - SIGNOFF OPEN, frozen only
+     - +6.5 / +1.4 ps
      - 2.24 / 2.23%
 
 ``--record`` rewrote the ``sav_top`` and ``sav_top_eco`` rows of ``runs/signoff.csv`` (setup and

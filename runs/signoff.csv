@@ -62,11 +62,11 @@ sav_top_eco,core_area_um2,404587
 sav_top_eco,die_area_um2,410667
 sav_top_eco,excepted_endpoints,32
 sav_top_eco,exceptions,9
-sav_top_eco,hold_slack_ns,0.005621
+sav_top_eco,hold_slack_ns,0.001406
 sav_top_eco,max_delays_ns,0.709
 sav_top_eco,period_ns,0.709
 sav_top_eco,power_mw,1066.58
-sav_top_eco,setup_slack_ns,0.013809
+sav_top_eco,setup_slack_ns,0.006525
 sav_top_eco,synth_cells,8270
 sav_top_eco,timed_endpoints,16874
 sav_top_eco,wire_length_um,344359

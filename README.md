@@ -26,7 +26,7 @@ flat timing does, and its worst setup and hold are those of the header window (`
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +6.5 / +1.4 ps, both on `hdr_valid[5]` into pipe 2 | r16 |
-| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's corrected views: see `runs/r16_release.rst` | r16 |
+| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's corrected views +6.5 / +1.4 ps | r16 |
 | flat timing across both levels, modes func and shift | slack at least 0 | func: setup at SS +3.5 ps, hold at FF +2.3 ps; shift: +691.7 / +2.3 ps | r16 |
 | header inputs in flat timing | aim of +10 ps setup and +5 ps hold | not met: `hdr_valid[5]` +7.1 / +2.3 ps; cause and a fix under trial in r15 | r16, r15 |
 | ports through the views against flat | none more than 2 ps better | none in modes func and shift; through the top's own view every input reads from 0.2 ps better to 7.1 ps worse, every output 22 to 87 ps worse | r16 |
@@ -40,7 +40,7 @@ flat timing does, and its worst setup and hold are those of the header window (`
 | DRC beyond a stock block's | none | 0; 0 | r16 |
 | ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r16 |
 | ECO equivalent to its patched RTL | proved | proved | r16, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS; both partitions also with `--release` on the r16 build; `sav_top_eco` SIGNOFF OPEN, frozen only (with the views written without variation; the run with corrected views is in `runs/r16_release.rst`) | r16 |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS; both partitions also with `--release` on the r16 build; `sav_top_eco` SIGNOFF OPEN, frozen only, also on the corrected views | r16 |
 
 The design is not signed off. Both partitions and the base top pass the whole sign-off, and flat
 timing and every other own check pass. The revision's top stays open on frozen alone, which sign-off
