@@ -53,6 +53,18 @@ OP_PHASE = 0x0F
 OP_WAIT_INFLIGHT = 0x10
 OP_MEASURE_START = 0x11
 OP_MEASURE_STOP = 0x12
+OP_AXI_PULSE = 0x13
+OP_CORE_PULSE = 0x14
+
+PULSE_READ = 0
+PULSE_WRITE = 1
+PULSE_HELD_WRITE = 2
+PULSE_HELD_READ = 3
+PULSE_EARLY = 0x08
+
+# operations after a core pulse that run only when its write was, or was not, held until initialization ended
+WHEN_HELD = 0x80
+WHEN_NOT_HELD = 0x40
 
 TRAFFIC_OFF = 0
 TRAFFIC_FULL = 1
@@ -85,10 +97,12 @@ class Case:
         self.journal = 0
         self.burst_counts = {}
         self.batch_sizes = []
+        self.when = 0
 
     # script
 
     def op(self, code, flags=0, addr=0, data=0, expect=0, mask=0):
+        flags |= self.when
         word = (code << 120) | (flags << 112) | ((addr & 0xFFFF) << 96)
         word |= (data & 0xFFFFFFFF) << 64 | (expect & 0xFFFFFFFF) << 32 | (mask & 0xFFFFFFFF)
         self.ops.append(word)
@@ -1368,6 +1382,96 @@ def sustained(lanes):
     return case
 
 
+# clk cycles and picoseconds of each pulse
+SHORT_PULSES = [(0, 50), (1, 0), (2, 0), (3, 0)]
+
+# s_axi_aclk edges from the fall to the edge after which the in-flight write is raised, 1 being the first after it
+CORE_PULSE_OFFSETS = range(-2, 5)
+
+
+def pulse_shapes():
+    for cycles, ps in SHORT_PULSES:
+        for early in (0, PULSE_EARLY):
+            yield (cycles << 16) | ps, early
+
+
+def reset_seen(case):
+    case.read(STATUS, RESET_SEEN, RESET_SEEN | BUSY)
+    case.w1c(RESET_SEEN)
+
+
+def axi_pulses(case):
+    for i, (width, early) in enumerate(pulse_shapes()):
+        value = 0x5A000000 | (i << 12)
+        case.op(OP_AXI_PULSE, PULSE_READ | early, ID, 0, 0x53415601, width)
+        reset_seen(case)
+        case.op(OP_AXI_PULSE, PULSE_WRITE | early, JDATA, value | 1, 0, width)
+        case.read(JDATA, value | 1)
+        reset_seen(case)
+        case.op(OP_AXI_PULSE, PULSE_HELD_WRITE | early, JDATA + 8, value | 2, 0, width)
+        case.write(JDATA + 4, value | 3)
+        case.read(JDATA + 4, value | 3)
+        reset_seen(case)
+        case.op(OP_AXI_PULSE, PULSE_HELD_READ | early, ID, 0, 0x53415601, width)
+        case.read(ID, 0x53415601)
+        reset_seen(case)
+
+
+def core_checks(case, addr, data, held):
+    status = RESET_SEEN
+    jdata = [0] * 4
+    roots = [0] * 4
+    count = 0
+    if held and addr == STATUS:
+        status = 0
+    elif held and addr == JDATA:
+        jdata[0] = data
+    elif held and addr == ROOT:
+        roots[0] = data | CHANGED
+    elif held:
+        count = 1
+    case.when = WHEN_HELD if held else WHEN_NOT_HELD
+    case.read(STATUS, status)
+    for w in range(4):
+        case.read(JDATA + 4 * w, jdata[w])
+    for k in range(4):
+        case.read(ROOT + 4 * k, roots[k], 0x800F03FF)
+    case.read(JCOUNT, count)
+    if status & RESET_SEEN:
+        case.op(OP_COMMIT, SLVERR << 4)
+        case.read(STATUS, status)
+        case.w1c(RESET_SEEN)
+    case.op(OP_COMMIT)
+    case.wait_done()
+    case.read(STATUS, DONE)
+    case.when = 0
+
+
+def core_pulses(case):
+    fill = [0x0F1E2D3C, 0x4B5A6978, 0x8796A5B4, 0xC3D2E1F0]
+    writes = [(STATUS, RESET_SEEN), (JDATA, 0xC3A5F00F), (ROOT, case.root_value(0x1A5, True, 0xF)),
+              (JWRITE, (0xF << 20) | (20 << 8) | 0x15)]
+    for width, early in pulse_shapes():
+        for addr, data in writes:
+            for offset in CORE_PULSE_OFFSETS:
+                case.write(STATUS, RESET_SEEN | REFUSED | PHASE_ERROR)
+                case.read(STATUS, 0, BUSY | RESET_SEEN | REFUSED | PHASE_ERROR)
+                for w in range(4):
+                    case.write(JDATA + 4 * w, fill[w])
+                case.op(OP_CORE_PULSE, early | (OKAY << 4), addr, data, offset & 0xFFFFFFFF, width)
+                core_checks(case, addr, data, False)
+                core_checks(case, addr, data, True)
+
+
+def short_reset(lanes):
+    case = Case("short_reset", lanes)
+    case.w1c(RESET_SEEN)
+    axi_pulses(case)
+    core_pulses(case)
+    case.end()
+    return case
+
+
 RUNS = {
     "rpki_directed": rpki_directed,
     "family_split": family_split,
@@ -1379,6 +1483,7 @@ RUNS = {
     "axi_reset": axi_reset,
     "counters": counters,
     "phase_error": phase_error,
+    "short_reset": short_reset,
     "workload": workload,
     "sustained": sustained,
 }

@@ -43,6 +43,19 @@ module sav_tb;
   localparam logic [7:0] OP_WAIT_INFLIGHT = 8'h10;
   localparam logic [7:0] OP_MEASURE_START = 8'h11;
   localparam logic [7:0] OP_MEASURE_STOP = 8'h12;
+  localparam logic [7:0] OP_AXI_PULSE = 8'h13;
+  localparam logic [7:0] OP_CORE_PULSE = 8'h14;
+
+  // short pulses
+  localparam logic [7:0] PULSE_EARLY = 8'h08;
+  localparam int PULSE_READ = 0;
+  localparam int PULSE_WRITE = 1;
+  localparam int PULSE_HELD_WRITE = 2;
+  localparam int PULSE_HELD_READ = 3;
+  localparam int PULSE_LEAD_PS = 20;
+  localparam int PULSE_AHEAD = 10;
+  localparam int PULSE_BOUND = 64;
+  localparam int PULSE_WATCH = 16;
 
   localparam int TRAFFIC_OFF = 0;
   localparam int TRAFFIC_FULL = 1;
@@ -206,6 +219,11 @@ module sav_tb;
   logic [31:0] async_write_data;
   logic [1:0] async_write_resp;
 
+  // short pulses
+  bit write_held;
+  int pulse_writes;
+  int pulse_writes_in_window;
+
   // sram enable check, which tb/sav_sram_check.sv binds in where the build lists it
   bit sram_check_bound;
   int sram_reads [4];
@@ -262,8 +280,9 @@ module sav_tb;
     slot = hdr_slot;
     hdr_valid = '0;
 
+    // a pulse shorter than eight edges may end before hdr_slot[1] has to fall
     if (rst_n && core_e0 > 0 && outputs_checked) begin
-      if (cycle < core_e0 + INIT_CYCLES && slot[1] !== 1'b0) begin
+      if (cycle < core_e0 + INIT_CYCLES && cycle >= core_fall_edge + 8 && slot[1] !== 1'b0) begin
         fail($sformatf("hdr_slot[1] high at edge %0d, before E0+%0d (E0 = %0d)", cycle, INIT_CYCLES, core_e0));
       end
       if (cycle == core_e0 + INIT_CYCLES && slot[1] !== 1'b1) begin
@@ -772,6 +791,395 @@ module sav_tb;
     axi_resetting = 0;
   endtask
 
+  // short pulses
+
+  // samples are taken 4 ps before each s_axi_aclk edge, because a release comes as late as 20 ps before it
+  task automatic step_axi_edge(output int now_edge);
+    do begin
+      @(negedge clk);
+    end while (s_axi_aclk !== 1'b0);
+    #(low_ns - 0.004);
+    now_edge = cycle + 1;
+  endtask
+
+  // edge names such as F+1 and R+5
+  function automatic string edge_name(input string letter, input int base, input int at);
+    int k;
+    k = (at - base) / 2 + 1;
+    if (k < 0) return $sformatf("%s-%0d", letter, -k);
+    return $sformatf("%s+%0d", letter, k);
+  endfunction
+
+  // strings are chosen by if, because a conditional operator on two literals pads the shorter one
+  function automatic string pulse_name(input bit core, input int cycles, input int extra_ps, input bit early);
+    string pin;
+    string width;
+    string lead;
+    pin = "s_axi_aresetn";
+    if (core) pin = "rst_n";
+    if (cycles == 0) width = $sformatf("%0d ps", extra_ps);
+    else if (extra_ps == 0) width = $sformatf("%0d clk cycles", cycles);
+    else width = $sformatf("%0d clk cycles and %0d ps", cycles, extra_ps);
+    if (cycles == 1 && extra_ps == 0) width = "1 clk cycle";
+    lead = $sformatf("%0d ps", PULSE_LEAD_PS);
+    if (early) lead = {"a clk cycle and ", lead};
+    return $sformatf("%s low %s, released %s before an s_axi_aclk edge", pin, width, lead);
+  endfunction
+
+  function automatic string transfer_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic string response_name(input logic [1:0] resp);
+    if (resp === OKAY) return "OKAY";
+    if (resp === SLVERR) return "SLVERR";
+    return $sformatf("%b", resp);
+  endfunction
+
+  // fall and release between edges
+  task automatic reset_pulse(input bit core, input int anchor, input int cycles, input int extra_ps);
+    do begin
+      @(negedge clk);
+    end while (cycle < anchor - cycles - 1);
+    if (cycle != anchor - cycles - 1 || real'(PULSE_LEAD_PS + extra_ps) >= low_ns * 1000.0) begin
+      fail($sformatf("reset pulse released before edge %0d cannot be placed", anchor));
+    end
+    #(low_ns - real'(PULSE_LEAD_PS + extra_ps) / 1000.0);
+    if (core) begin
+      rst_n = 1'b0;
+      core_fall_edge = cycle;
+      core_e0 = -1;
+      core_window = 1;
+    end else begin
+      s_axi_aresetn = 1'b0;
+      axi_fall_cycle = cycle;
+      axi_resetting = 1;
+      write_accepted = 0;
+      read_accepted = 0;
+    end
+
+    #(real'(cycles) * period_ns + real'(extra_ps) / 1000.0);
+    if (core) begin
+      rst_n = 1'b1;
+      core_e0 = cycle + 1;
+      for (int n = 0; n < 1024; n++) tally[n] = 0;
+      log_total = 0;
+    end else begin
+      s_axi_aresetn = 1'b1;
+      axi_rise_cycle = s_axi_aclk ? cycle + 1 : cycle;
+      axi_resetting = 0;
+    end
+  endtask
+
+  // response held off by the master
+  task automatic hold_response(input bit write, input logic [15:0] addr, input logic [31:0] data);
+    int now_edge;
+    int start;
+    int accept_edge;
+    bit address_done;
+    bit data_done;
+    bit held;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    step_axi_edge(now_edge);
+    start = now_edge;
+    accept_edge = -1;
+    address_done = 0;
+    data_done = 0;
+    held = 0;
+    @(negedge clk);
+    if (write) begin
+      s_axi_awaddr = addr;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+    end
+
+    do begin
+      step_axi_edge(now_edge);
+      if (accept_edge < 0) begin
+        if (s_axi_awvalid && s_axi_awready === 1'b1) address_done = 1;
+        if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1;
+        if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+          accept_edge = now_edge;
+          read_accepted = 1;
+        end
+        if (address_done && data_done) begin
+          accept_edge = now_edge;
+          write_accepted = 1;
+        end
+      end else begin
+        held = (write ? s_axi_bvalid : s_axi_rvalid) === 1'b1;
+      end
+      @(negedge clk);
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+      if (accept_edge >= 0) s_axi_arvalid = 1'b0;
+    end while (!held && now_edge - start < 2 * PULSE_BOUND);
+    if (!held) begin
+      fail($sformatf("%s of %04h to be held was not answered within %0d s_axi_aclk edges", transfer_name(write), addr,
+                     PULSE_BOUND));
+    end
+  endtask
+
+  // no response after the fall
+  task automatic watch_held(input bit write, input string name, input int first_edge, input int fall_edge);
+    int now_edge;
+    bit seen;
+    seen = 0;
+    do begin
+      step_axi_edge(now_edge);
+      if (!seen && now_edge >= fall_edge && (write ? s_axi_bvalid : s_axi_rvalid) === 1'b1) begin
+        fail($sformatf("%s: %s response valid high at edge %s (%s) for the %s accepted before the fall", name,
+                       transfer_name(write), edge_name("F", fall_edge, now_edge), edge_name("R", first_edge, now_edge),
+                       transfer_name(write)));
+        seen = 1;
+      end
+      @(negedge clk);
+      if (now_edge >= first_edge) begin
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+    end while (now_edge < first_edge + 2 * PULSE_WATCH);
+    if (!seen) begin
+      $display("short_reset: %s: %s response held across the pulse, none after the fall", name, transfer_name(write));
+    end
+  endtask
+
+  // transfer raised right after R+1
+  task automatic transfer_after(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                                input logic [31:0] expect_data, input string name, input int first_edge);
+    int now_edge;
+    int address_edge;
+    int data_edge;
+    int accept_edge;
+    int response_edge;
+    bit raised;
+    logic [1:0] resp;
+    logic [31:0] read_data;
+    address_edge = -1;
+    data_edge = -1;
+    accept_edge = -1;
+    response_edge = -1;
+    raised = 0;
+    resp = 2'b11;
+    read_data = '0;
+    do begin
+      step_axi_edge(now_edge);
+      if (raised && accept_edge < 0) begin
+        if (address_edge < 0 && s_axi_awvalid && s_axi_awready === 1'b1) address_edge = now_edge;
+        if (data_edge < 0 && s_axi_wvalid && s_axi_wready === 1'b1) data_edge = now_edge;
+        if (!write && s_axi_arvalid && s_axi_arready === 1'b1) begin
+          accept_edge = now_edge;
+          read_accepted = 1;
+        end
+        if (write && address_edge >= 0 && data_edge >= 0) begin
+          accept_edge = now_edge;
+          write_accepted = 1;
+        end
+      end else if (raised && (write ? s_axi_bvalid : s_axi_rvalid) === 1'b1) begin
+        response_edge = now_edge;
+        resp = write ? s_axi_bresp : s_axi_rresp;
+        read_data = s_axi_rdata;
+      end
+      @(negedge clk);
+      if (now_edge >= first_edge && !raised) begin
+        if (write) begin
+          s_axi_awaddr = addr;
+          s_axi_wdata = data;
+          s_axi_wstrb = 4'hF;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+        end else begin
+          s_axi_araddr = addr;
+          s_axi_arvalid = 1'b1;
+        end
+        raised = 1;
+      end
+      if (address_edge >= 0) s_axi_awvalid = 1'b0;
+      if (data_edge >= 0) s_axi_wvalid = 1'b0;
+      if (accept_edge >= 0) s_axi_arvalid = 1'b0;
+    end while (response_edge < 0 && now_edge < first_edge + 2 * (PULSE_BOUND - 1));
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    write_accepted = 0;
+    read_accepted = 0;
+
+    if (address_edge >= 0 && address_edge < first_edge + 8) begin
+      fail($sformatf("%s: AW handshake at %s, before R+5", name, edge_name("R", first_edge, address_edge)));
+    end
+    if (data_edge >= 0 && data_edge < first_edge + 8) begin
+      fail($sformatf("%s: W handshake at %s, before R+5", name, edge_name("R", first_edge, data_edge)));
+    end
+    if (!write && accept_edge >= 0 && accept_edge < first_edge + 8) begin
+      fail($sformatf("%s: AR handshake at %s, before R+5", name, edge_name("R", first_edge, accept_edge)));
+    end
+    if (accept_edge < 0) begin
+      fail($sformatf("%s: %s of %04h not accepted by R+%0d", name, transfer_name(write), addr, PULSE_BOUND));
+      return;
+    end
+    if (response_edge < 0) begin
+      fail($sformatf("%s: %s of %04h accepted at %s not answered by R+%0d", name, transfer_name(write), addr,
+                     edge_name("R", first_edge, accept_edge), PULSE_BOUND));
+      return;
+    end
+    if (resp !== OKAY) begin
+      fail($sformatf("%s: %s of %04h answered %s", name, transfer_name(write), addr, response_name(resp)));
+    end else if (!write && read_data !== expect_data) begin
+      fail($sformatf("%s: read of %04h returned %08h, expected %08h", name, addr, read_data, expect_data));
+    end
+    $display("short_reset: %s: %s of %04h accepted at %s, answered at %s", name, transfer_name(write), addr,
+             edge_name("R", first_edge, accept_edge), edge_name("R", first_edge, response_edge));
+  endtask
+
+  task automatic pulse_axi(input logic [7:0] flags, input logic [15:0] addr, input logic [31:0] data,
+                           input logic [31:0] expect_data, input int cycles, input int extra_ps);
+    int kind;
+    bit early;
+    bit write;
+    int now_edge;
+    int first_edge;
+    int fall_edge;
+    int anchor;
+    string name;
+    kind = int'(flags[1:0]);
+    early = flags[3];
+    write = kind == PULSE_WRITE || kind == PULSE_HELD_WRITE;
+    name = pulse_name(0, cycles, extra_ps, early);
+    if (kind >= PULSE_HELD_WRITE) begin
+      hold_response(write, addr, data);
+    end
+
+    step_axi_edge(now_edge);
+    first_edge = now_edge + 2 * PULSE_AHEAD;
+    anchor = first_edge - int'(early);
+    fall_edge = anchor - cycles;
+    if ((fall_edge - now_edge) % 2 != 0) fall_edge++;
+    fork
+      reset_pulse(0, anchor, cycles, extra_ps);
+      if (kind >= PULSE_HELD_WRITE) watch_held(write, name, first_edge, fall_edge);
+      else transfer_after(write, addr, data, expect_data, name, first_edge);
+    join
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+  endtask
+
+  // write across a core reset
+  task automatic write_across(input logic [15:0] addr, input logic [31:0] data, input int raise_edge,
+                              output int accept_edge, output int response_edge, output logic [1:0] resp);
+    int now_edge;
+    bit address_done;
+    bit data_done;
+    accept_edge = -1;
+    response_edge = -1;
+    resp = 2'b11;
+    address_done = 0;
+    data_done = 0;
+    do begin
+      @(negedge clk);
+    end while (cycle < raise_edge);
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+
+    do begin
+      step_axi_edge(now_edge);
+      if (accept_edge < 0) begin
+        if (s_axi_awvalid && s_axi_awready === 1'b1) address_done = 1;
+        if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1;
+        if (address_done && data_done) begin
+          accept_edge = now_edge;
+          write_accepted = 1;
+        end
+      end else if (s_axi_bvalid === 1'b1) begin
+        response_edge = now_edge;
+        resp = s_axi_bresp;
+      end
+      @(negedge clk);
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+    end while (response_edge < 0 && now_edge - raise_edge < AXI_TIMEOUT);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    write_accepted = 0;
+    if (response_edge < 0) begin
+      fail($sformatf("write to %04h across a core reset not answered after %0d cycles", addr, AXI_TIMEOUT));
+    end
+  endtask
+
+  // a write that the slave held until initialization ended is an ordinary one, and the script checks its effect
+  task automatic pulse_core(input logic [7:0] flags, input logic [15:0] addr, input logic [31:0] data,
+                            input int offset, input int cycles, input int extra_ps);
+    bit early;
+    int now_edge;
+    int first_edge;
+    int fall_edge;
+    int anchor;
+    int raise_edge;
+    int accept_edge;
+    int response_edge;
+    int after;
+    logic [1:0] resp;
+    string name;
+    string outcome;
+    early = flags[3];
+    name = pulse_name(1, cycles, extra_ps, early);
+    s_axi_bready = 1'b1;
+    step_axi_edge(now_edge);
+    first_edge = now_edge + 2 * PULSE_AHEAD;
+    anchor = first_edge - int'(early);
+    fall_edge = anchor - cycles;
+    if ((fall_edge - now_edge) % 2 != 0) fall_edge++;
+    raise_edge = fall_edge + 2 * (offset - 1);
+    write_held = 0;
+    if (raise_edge <= now_edge) begin
+      fail($sformatf("%s: write at offset %0d cannot be placed", name, offset));
+      return;
+    end
+
+    fork
+      reset_pulse(1, anchor, cycles, extra_ps);
+      write_across(addr, data, raise_edge, accept_edge, response_edge, resp);
+    join
+    while (cycle < core_fall_edge + 8 || (hdr_slot[1] !== 1'b1 && cycle < core_e0 + INIT_CYCLES + PULSE_BOUND)) begin
+      @(negedge clk);
+    end
+    if (hdr_slot[1] !== 1'b1) begin
+      fail($sformatf("%s: hdr_slot[1] still low at E0+%0d", name, cycle - core_e0));
+    end
+    if (response_edge < 0) return;
+
+    write_held = accept_edge >= core_e0 + INIT_CYCLES;
+    after = (accept_edge - fall_edge) / 2 + 1;
+    pulse_writes++;
+    if (!write_held && after >= 1 && after <= 4) pulse_writes_in_window++;
+    if (write_held) outcome = $sformatf("accepted after initialization at E0+%0d", accept_edge - core_e0);
+    else outcome = $sformatf("accepted at %s", edge_name("F", fall_edge, accept_edge));
+    if (resp !== OKAY && resp !== SLVERR) begin
+      fail($sformatf("%s: write %08h to %04h answered %s", name, data, addr, response_name(resp)));
+    end else if (!write_held && spans_core_reset(accept_edge, response_edge)) begin
+      if (resp == SLVERR) begin
+        slverr_after_core_reset++;
+      end else if (response_edge > core_fall_edge + 8) begin
+        fail($sformatf("%s: write %08h to %04h %s answered OKAY after the eighth clk edge of the reset", name, data,
+                       addr, outcome));
+      end
+    end else if (resp !== flags[5:4]) begin
+      fail($sformatf("%s: write %08h to %04h %s answered %s, expected %s", name, data, addr, outcome,
+                     response_name(resp), response_name(flags[5:4])));
+    end
+    $display("short_reset: %s: write %08h to %04h raised after %s, %s, answered %s", name, data, addr,
+             edge_name("F", fall_edge, raise_edge), outcome, response_name(resp));
+  endtask
+
   // script
 
   task automatic run_script();
@@ -792,6 +1200,10 @@ module sav_tb;
       data = op[95:64];
       expect_value = op[63:32];
       mask = op[31:0];
+
+      // after a core pulse, operations for one outcome of its write only
+      if ((flags[7] && !write_held) || (flags[6] && write_held)) continue;
+
       case (code)
         OP_END: return;
         OP_WRITE: do_write(addr, data, flags[3:0], flags[5:4], 0);
@@ -849,6 +1261,8 @@ module sav_tb;
         end
         OP_MEASURE_START: measure_from = cycle + LATENCY + 8;
         OP_MEASURE_STOP: measure_to = cycle + 1;
+        OP_AXI_PULSE: pulse_axi(flags, addr, data, expect_value, int'(mask[31:16]), int'(mask[15:0]));
+        OP_CORE_PULSE: pulse_core(flags, addr, data, int'($signed(expect_value)), int'(mask[31:16]), int'(mask[15:0]));
         default: begin
           fail($sformatf("unknown script operation %02h at %0d", code, pc));
           return;
@@ -930,6 +1344,9 @@ module sav_tb;
     write_accepted = 0;
     read_accepted = 0;
     async_count = 0;
+    write_held = 0;
+    pulse_writes = 0;
+    pulse_writes_in_window = 0;
     sram_check_bound = 0;
     for (int n = 0; n < 4; n++) begin
       sram_reads[n] = 0;
@@ -991,6 +1408,10 @@ module sav_tb;
     wait (async_count == 0);
     repeat (4) @(negedge clk);
 
+    if (pulse_writes > 0) begin
+      $display("note: %0d of %0d writes around a short core reset accepted 1 to 4 s_axi_aclk edges after its fall",
+               pulse_writes_in_window, pulse_writes);
+    end
     if (wrong_phase_headers > 0) $display("note: %0d headers presented in the wrong phase", wrong_phase_headers);
     if (closed_headers > 0) $display("note: %0d headers presented while hdr_slot[1] was low", closed_headers);
     if (slverr_after_core_reset > 0) $display("note: %0d transfers ended with SLVERR across a core reset", slverr_after_core_reset);
