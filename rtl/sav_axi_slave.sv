@@ -1,8 +1,10 @@
 module sav_axi_slave (
   input  logic        s_axi_aclk,
   input  logic        axi_rst_n,
+  input  logic        axi_release_n,
   input  logic        core_rst_n,
   input  logic        core_ready,
+  output logic        core_open,
   input  logic        test_mode,
 
   input  logic [15:0] s_axi_awaddr,
@@ -46,8 +48,13 @@ module sav_axi_slave (
   } state_t;
 
   state_t      state;
-  logic        core_open;
   logic        open;
+  logic        write_address_seen;
+  logic        write_data_seen;
+  logic        read_seen;
+  logic        response_live;
+  logic        write_response_valid;
+  logic        read_response_valid;
   logic        write_address_held;
   logic        write_data_held;
   logic        read_held;
@@ -65,11 +72,25 @@ module sav_axi_slave (
   logic        read_data_clk;
   logic        unused_address;
 
-  // readies come from registers only, never from the valids
+  // readies come from registers only, and rise one edge after their valid is seen. a valid raised
+  // after a short axi reset is then seen while the synchronized reset still holds the slave, which
+  // otherwise would take the transfer and lose it
+  always_ff @(posedge s_axi_aclk) begin
+    write_address_seen <= s_axi_awvalid;
+    write_data_seen <= s_axi_wvalid;
+    read_seen <= s_axi_arvalid;
+  end
+
   assign open = axi_rst_n && core_open && state == S_IDLE;
-  assign s_axi_awready = open || (axi_rst_n && state == S_COLLECT && !write_address_held);
-  assign s_axi_wready = open || (axi_rst_n && state == S_COLLECT && !write_data_held);
-  assign s_axi_arready = open;
+  assign s_axi_awready = write_address_seen && (open || (axi_rst_n && state == S_COLLECT && !write_address_held));
+  assign s_axi_wready = write_data_seen && (open || (axi_rst_n && state == S_COLLECT && !write_data_held));
+  assign s_axi_arready = read_seen && open;
+
+  // responses are held low from the fall of s_axi_aresetn, between edges, until the synchronized
+  // reset has cleared them, so that no response from before the reset is given after it
+  assign response_live = axi_release_n && axi_rst_n;
+  assign s_axi_bvalid = write_response_valid && response_live;
+  assign s_axi_rvalid = read_response_valid && response_live;
 
   // byte address bits 1 .. 0 are ignored
   assign unused_address = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
@@ -97,9 +118,9 @@ module sav_axi_slave (
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       read_held <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       s_axi_bresp <= OKAY;
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
       s_axi_rresp <= OKAY;
     end else begin
       case (state)
@@ -125,11 +146,11 @@ module sav_axi_slave (
 
         S_REQUEST: begin
           if (reply && request_write) begin
-            s_axi_bvalid <= 1'b1;
+            write_response_valid <= 1'b1;
             s_axi_bresp <= reply_error ? SLVERR : OKAY;
             state <= S_REPLY_WRITE;
           end else if (reply) begin
-            s_axi_rvalid <= 1'b1;
+            read_response_valid <= 1'b1;
             s_axi_rresp <= reply_error ? SLVERR : OKAY;
             state <= S_REPLY_READ;
           end
@@ -137,7 +158,7 @@ module sav_axi_slave (
 
         S_REPLY_WRITE: begin
           if (s_axi_bready) begin
-            s_axi_bvalid <= 1'b0;
+            write_response_valid <= 1'b0;
             write_address_held <= 1'b0;
             write_data_held <= 1'b0;
             state <= S_RELEASE;
@@ -146,7 +167,7 @@ module sav_axi_slave (
 
         S_REPLY_READ: begin
           if (s_axi_rready) begin
-            s_axi_rvalid <= 1'b0;
+            read_response_valid <= 1'b0;
             read_held <= 1'b0;
             state <= S_RELEASE;
           end
@@ -166,7 +187,8 @@ module sav_axi_slave (
     end
   end
 
-  // the core side is followed through an axi reset, so the slave opens as the reset ends
+  // the core side is followed through an axi reset, so the slave opens as the reset ends. the core
+  // starts a request only while this is high, so it never starts one that the slave has ended
   always_ff @(posedge s_axi_aclk) begin
     core_open <= core_rst_n && core_ready;
   end

@@ -3,6 +3,8 @@ module sav_registers (
   input  logic             rst_n,
   input  logic             axi_rst_n,
   input  logic             test_mode,
+  input  logic             core_ready,
+  input  logic             slave_open,
 
   input  logic             request,
   input  logic             request_write,
@@ -90,8 +92,9 @@ module sav_registers (
   logic              capture_clk;
   logic [3:0]        jdata_clk;
 
-  // a new request is decoded at the edge that sees it
-  assign start = request && !response && !command && !counter_wait;
+  // a new request is decoded at the edge that sees it, never during initialization nor while the
+  // slave ends its transfers with slverr, so that such a transfer has no effect
+  assign start = request && !response && !command && !counter_wait && core_ready && slave_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !axi_rst_n) begin
@@ -138,7 +141,9 @@ module sav_registers (
     command_strobe <= request_strobe;
   end
 
-  assign write_command = command && command_write;
+  // a command whose transfer the axi reset drops has no effect, so a commit met by the reset is
+  // discarded whole with its staged roots
+  assign write_command = command && command_write && axi_rst_n;
 
   // commit, refused while busy, after a reset, or with too many action writes
   always_comb begin

@@ -1,7 +1,8 @@
 module sav_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic release_n
 );
 
   logic [1:0] release_stage;
@@ -22,5 +23,8 @@ module sav_reset_sync (
   end
 
   assign rst_n = assert_stage[1];
+
+  // the cleared stage falls with the pin, between edges, so it may only hold outputs low
+  assign release_n = release_stage[1];
 
 endmodule

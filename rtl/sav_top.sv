@@ -44,10 +44,12 @@ module sav_top
   logic               clk_axi_rst_n;
   logic               aclk_axi_rst_n;
   logic               aclk_core_rst_n;
+  logic               aclk_axi_release_n;
   logic [PIPES - 1:0] pipe_rst_n;
 
   logic [PIPES - 1:0][1:0] pipe_hdr_slot;
   logic                    core_ready;
+  logic                    core_open;
   logic                    zero_active;
   logic [6:0]              zero_row;
 
@@ -114,15 +116,16 @@ module sav_top
 
   // resets
   sav_resets u_resets (
-    .clk            (clk),
-    .s_axi_aclk     (s_axi_aclk),
-    .rst_n          (rst_n),
-    .s_axi_aresetn  (s_axi_aresetn),
-    .clk_core_rst_n (clk_core_rst_n),
-    .clk_axi_rst_n  (clk_axi_rst_n),
-    .aclk_axi_rst_n (aclk_axi_rst_n),
-    .aclk_core_rst_n(aclk_core_rst_n),
-    .pipe_rst_n     (pipe_rst_n)
+    .clk               (clk),
+    .s_axi_aclk        (s_axi_aclk),
+    .rst_n             (rst_n),
+    .s_axi_aresetn     (s_axi_aresetn),
+    .clk_core_rst_n    (clk_core_rst_n),
+    .clk_axi_rst_n     (clk_axi_rst_n),
+    .aclk_axi_rst_n    (aclk_axi_rst_n),
+    .aclk_core_rst_n   (aclk_core_rst_n),
+    .aclk_axi_release_n(aclk_axi_release_n),
+    .pipe_rst_n        (pipe_rst_n)
   );
 
   // header slots and initialization
@@ -142,8 +145,10 @@ module sav_top
   sav_axi_slave u_axi_slave (
     .s_axi_aclk     (s_axi_aclk),
     .axi_rst_n      (aclk_axi_rst_n),
+    .axi_release_n  (aclk_axi_release_n),
     .core_rst_n     (aclk_core_rst_n),
     .core_ready     (core_ready),
+    .core_open      (core_open),
     .test_mode      (test_mode),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
@@ -178,6 +183,8 @@ module sav_top
     .rst_n          (clk_core_rst_n),
     .axi_rst_n      (clk_axi_rst_n),
     .test_mode      (test_mode),
+    .core_ready     (core_ready),
+    .slave_open     (core_open),
     .request        (request),
     .request_write  (request_write),
     .request_address(request_address),
