@@ -6,9 +6,12 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the srams have a typical view only, so their cells take a derate of 10%
+# the srams have a typical view only, so their delays and their setup and hold times take a derate
+# of 10% in the pessimistic direction
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram*}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram*}]
 
 # scan held off
 # scan_en is low in mode func, so every flop loads its functional data

@@ -16,9 +16,12 @@ set_clock_uncertainty -hold 10 [get_clocks s_axi_aclk]
 # their checks not again
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the srams and register files have a typical view only, so their cells take a derate of 10%
+# the srams and register files have a typical view only, so their delays and their setup and hold
+# times take a derate of 10% in the pessimistic direction
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # scan held off
 # scan_en is low in mode func, so every flop loads its functional data
