@@ -118,10 +118,21 @@ $(PIPE)/7_global_route.odb: $(PIPE)/7_global_route.sum
 $(PIPE)/8_route.sum: FORCE | $(PIPE)/7_global_route.odb
 	$(call stage_sum,$(PIPE)/7_global_route.odb flow/detail_route.tcl flow/extract.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE))
-$(PIPE)/final/sav_pipe.def: $(PIPE)/8_route.sum
+$(PIPE)/8_route.odb: $(PIPE)/8_route.sum
 	$(call run_logged,$(PIPE)/logs/8_route.log,detailed route,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/7_global_route.odb $(PNR) flow/detail_route.tcl)
 	$(call run_logged,$(PIPE)/logs/8_extract.log,parasitics,env $(PIPE_ENV) $(PNR_HOOKS) $(PIPE_CORNER_LIBS) DEF_FILE=$(PIPE)/final/sav_pipe.def \
-		SPEF_STEM=$(PIPE)/final/sav_pipe REPORT_STEM=$(PIPE)/reports/8_route $(EXTRACT) flow/extract.tcl)
+		SPEF_STEM=$(PIPE)/8_route REPORT_STEM=$(PIPE)/reports/8_route $(EXTRACT) flow/extract.tcl)
+
+# partition timing eco
+# the last misses are mended on the routed database, which the route stage leaves as it is
+$(PIPE)/9_eco.sum: FORCE | $(PIPE)/8_route.odb
+	$(call stage_sum,$(PIPE)/8_route.odb flow/pipe_eco.tcl flow/extract.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
+		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE))
+$(PIPE)/final/sav_pipe.def: $(PIPE)/9_eco.sum
+	$(call run_logged,$(PIPE)/logs/9_eco.log,timing eco,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/8_route.odb \
+		ROUTE_SPEF_STEM=$(PIPE)/8_route $(PNR) flow/pipe_eco.tcl)
+	$(call run_logged,$(PIPE)/logs/9_extract.log,parasitics,env $(PIPE_ENV) $(PNR_HOOKS) $(PIPE_CORNER_LIBS) DEF_FILE=$(PIPE)/final/sav_pipe.def \
+		SPEF_STEM=$(PIPE)/final/sav_pipe REPORT_STEM=$(PIPE)/reports/9_eco $(EXTRACT) flow/extract.tcl)
 
 # placed partition
 # timing of the saved placement in a session of its own, on placement estimates and on trial routes
@@ -481,7 +492,7 @@ ci-eco: eco-tree pipe-route
 
 # routed timing and router markers, each listed in signoff/pending or absent
 check-route:
-	python3 scripts/check_route.py sav_pipe $(PIPE)/reports 8_route signoff/pending
+	python3 scripts/check_route.py sav_pipe $(PIPE)/reports 9_eco signoff/pending
 	python3 scripts/check_route.py sav_top $(TOP)/reports 9_eco signoff/pending
 
 check-bad-route:

@@ -78,3 +78,8 @@ set route_slack_floor -35
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set antenna_diode ""
+
+# timing eco
+# the eco repairs on parasitics extracted from the routed def, which read the partition's worst paths
+# within 1 ps of sign-off in the r17 build
+set eco_setup_margin 10
