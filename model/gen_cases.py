@@ -55,6 +55,7 @@ OP_MEASURE_START = 0x11
 OP_MEASURE_STOP = 0x12
 OP_AXI_PULSE = 0x13
 OP_CORE_PULSE = 0x14
+OP_COMMIT_PULSE = 0x15
 
 PULSE_READ = 0
 PULSE_WRITE = 1
@@ -62,9 +63,12 @@ PULSE_HELD_WRITE = 2
 PULSE_HELD_READ = 3
 PULSE_EARLY = 0x08
 
-# operations after a core pulse that run only when its write was, or was not, held until initialization ended
+# operations after a pulse that run on one of its outcomes only: the write of a core pulse held until
+# initialization ended or not, a COMMIT across an AXI pulse applied or discarded
 WHEN_HELD = 0x80
 WHEN_NOT_HELD = 0x40
+WHEN_APPLIED = WHEN_HELD
+WHEN_DISCARDED = WHEN_NOT_HELD
 
 TRAFFIC_OFF = 0
 TRAFFIC_FULL = 1
@@ -1463,11 +1467,102 @@ def core_pulses(case):
                 core_checks(case, addr, data, True)
 
 
+COMMIT_PULSES = [(0, 50), (1, 0), (3, 0)]
+
+# s_axi_aclk edges from the fall to the edge at which the COMMIT handshake is due, 1 being the first after it
+COMMIT_OFFSETS = range(-3, 3)
+
+COMMIT_PEERS = [24, 25]
+
+
+# one family each, with a valid, an invalid and a not-found key under a single level-0 or level-1 node
+def commit_sets(rng):
+    v6 = ([tables.route6("2000::", 3, 64500), tables.route6("3000::", 4, 64501)],
+          [tables.roa6("2000::", 3, 8, 64500)])
+    v4 = ([tables.route4("32.0.0.0", 3, 64510), tables.route4("64.0.0.0", 2, 64511)],
+          [tables.roa4("32.0.0.0", 3, 24, 64510), tables.roa4("64.0.0.0", 2, 2, 64512)])
+    out = []
+    for family, logical in ((V6, v6), (V4, v4)):
+        values = [(peer, state, rng.getrandbits(32) | 1) for peer in COMMIT_PEERS
+                  for state in (NOT_FOUND, VALID, INVALID)]
+        out.append((family, logical, values))
+    return out
+
+
+def commit_addresses():
+    v6 = ["2001:db8::", "2000::", "3fff:ffff:ffff", "3000::", "4000::", "1fff:ffff:ffff"]
+    v4 = ["38.0.0.1", "32.0.0.0", "63.255.255.255", "100.64.5.7", "64.0.0.0", "127.255.255.255", "200.1.2.3",
+          "10.1.2.3"]
+    return [(V6, ipv6(text)) for text in v6] + [(V4, tables.ipv4(text)) for text in v4]
+
+
+# an earlier version with the same lookups and actions, so that every case takes one of three versions
+def known_version(case):
+    now = case.system.pipes
+    for v, (memories, _, _) in enumerate(case.versions):
+        if all(memories[p].actions == now[p].actions for p in range(PIPES)) and all(
+                case.state(v, p, key) == lookup_state(now[p], *unpack_key(key)[2:])
+                for p in range(PIPES) for key in case.headers):
+            case.system.check_ideal(case.headers)
+            return v
+    case._version(False)
+    return case.version
+
+
+# a core reset before each case clears done, which a discarded COMMIT would otherwise leave from the
+# last batch, so the old tables are those of the reset (roots invalid, actions zero)
+def commit_pulses(case):
+    rng = case.rng
+    sets = commit_sets(rng)
+    keys = [pack_key(0, peer, family, address) for family, address in commit_addresses() for peer in COMMIT_PEERS]
+    start = case.add_headers(keys)
+    shapes = [((cycles << 16) | ps, early) for cycles, ps in COMMIT_PULSES for early in (0, PULSE_EARLY)]
+    cases = [(width, early, offset) for width, early in shapes for offset in COMMIT_OFFSETS]
+    for i, (width, early, offset) in enumerate(cases):
+        family, logical_set, values = sets[i % len(sets)]
+        case.op(OP_CORE_RESET, data=16)
+        case.system.core_reset()
+        case.jdata = [None] * 4
+        old = known_version(case)
+        case.w1c(RESET_SEEN | REFUSED | PHASE_ERROR)
+        case.read(STATUS, 0)
+
+        batch = Batch(case.system, rng)
+        logical = build(case, batch, {family: logical_set})
+        for peer, state, value in values:
+            batch.action(0xF, peer, state, value)
+        case.stage(batch)
+        case.system.apply(batch, logical)
+        new = known_version(case)
+        states = set(case.state(new, p, key) for p in range(PIPES) for key in keys if unpack_key(key)[2] == family)
+        assert states == {NOT_FOUND, VALID, INVALID}, "%s: table set of family %d gives states %s" % (
+            case.name, family, sorted(states))
+        case.op(OP_COMMIT_PULSE, early, 0, offset & 0xFFFFFFFF, (new << 8) | old, width)
+        case.journal = 0
+
+        case.when = WHEN_APPLIED
+        case.read(STATUS, DONE | RESET_SEEN)
+        case.read(JCOUNT, 0)
+        for k in range(4):
+            case.read(ROOT + 4 * k, 0, CHANGED)
+        case.when = WHEN_DISCARDED
+        case.read(STATUS, RESET_SEEN)
+        case.read(JCOUNT, 0)
+        for k in range(4):
+            case.read(ROOT + 4 * k, 0)
+        case.when = 0
+        case.traffic(TRAFFIC_FULL, start, len(keys))
+        case.idle(every_lane(keys))
+        case.traffic(TRAFFIC_OFF)
+        case.drain()
+
+
 def short_reset(lanes):
     case = Case("short_reset", lanes)
     case.w1c(RESET_SEEN)
     axi_pulses(case)
     core_pulses(case)
+    commit_pulses(case)
     case.end()
     return case
 

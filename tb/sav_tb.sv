@@ -45,6 +45,7 @@ module sav_tb;
   localparam logic [7:0] OP_MEASURE_STOP = 8'h12;
   localparam logic [7:0] OP_AXI_PULSE = 8'h13;
   localparam logic [7:0] OP_CORE_PULSE = 8'h14;
+  localparam logic [7:0] OP_COMMIT_PULSE = 8'h15;
 
   // short pulses
   localparam logic [7:0] PULSE_EARLY = 8'h08;
@@ -220,9 +221,11 @@ module sav_tb;
   logic [1:0] async_write_resp;
 
   // short pulses
-  bit write_held;
+  bit branch_taken;
   int pulse_writes;
   int pulse_writes_in_window;
+  int commits_applied;
+  int commits_discarded;
 
   // sram enable check, which tb/sav_sram_check.sv binds in where the build lists it
   bit sram_check_bound;
@@ -1128,6 +1131,7 @@ module sav_tb;
     int response_edge;
     int after;
     logic [1:0] resp;
+    bit held;
     string name;
     string outcome;
     early = flags[3];
@@ -1139,7 +1143,7 @@ module sav_tb;
     fall_edge = anchor - cycles;
     if ((fall_edge - now_edge) % 2 != 0) fall_edge++;
     raise_edge = fall_edge + 2 * (offset - 1);
-    write_held = 0;
+    branch_taken = 0;
     if (raise_edge <= now_edge) begin
       fail($sformatf("%s: write at offset %0d cannot be placed", name, offset));
       return;
@@ -1157,15 +1161,16 @@ module sav_tb;
     end
     if (response_edge < 0) return;
 
-    write_held = accept_edge >= core_e0 + INIT_CYCLES;
+    held = accept_edge >= core_e0 + INIT_CYCLES;
+    branch_taken = held;
     after = (accept_edge - fall_edge) / 2 + 1;
     pulse_writes++;
-    if (!write_held && after >= 1 && after <= 4) pulse_writes_in_window++;
-    if (write_held) outcome = $sformatf("accepted after initialization at E0+%0d", accept_edge - core_e0);
+    if (!held && after >= 1 && after <= 4) pulse_writes_in_window++;
+    if (held) outcome = $sformatf("accepted after initialization at E0+%0d", accept_edge - core_e0);
     else outcome = $sformatf("accepted at %s", edge_name("F", fall_edge, accept_edge));
     if (resp !== OKAY && resp !== SLVERR) begin
       fail($sformatf("%s: write %08h to %04h answered %s", name, data, addr, response_name(resp)));
-    end else if (!write_held && spans_core_reset(accept_edge, response_edge)) begin
+    end else if (!held && spans_core_reset(accept_edge, response_edge)) begin
       if (resp == SLVERR) begin
         slverr_after_core_reset++;
       end else if (response_edge > core_fall_edge + 8) begin
@@ -1178,6 +1183,142 @@ module sav_tb;
     end
     $display("short_reset: %s: write %08h to %04h raised after %s, %s, answered %s", name, data, addr,
              edge_name("F", fall_edge, raise_edge), outcome, response_name(resp));
+  endtask
+
+  // commit across an axi pulse
+  task automatic commit_across(input string name, input int raise_edge, input int fall_edge, input int first_edge,
+                               output int accept_edge, output int response_edge, output logic [1:0] resp);
+    int now_edge;
+    bit address_done;
+    bit data_done;
+    bit reported;
+    accept_edge = -1;
+    response_edge = -1;
+    resp = 2'b11;
+    address_done = 0;
+    data_done = 0;
+    reported = 0;
+    do begin
+      @(negedge clk);
+    end while (cycle < raise_edge);
+    s_axi_awaddr = CONTROL;
+    s_axi_wdata = 32'd1;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+
+    do begin
+      step_axi_edge(now_edge);
+      if (accept_edge < 0) begin
+        if (s_axi_awvalid && s_axi_awready === 1'b1) address_done = 1;
+        if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1;
+        if (address_done && data_done) begin
+          accept_edge = now_edge;
+          write_accepted = 1;
+        end
+      end else if (s_axi_bvalid === 1'b1 && response_edge < 0 && now_edge < fall_edge) begin
+        response_edge = now_edge;
+        resp = s_axi_bresp;
+        write_accepted = 0;
+      end else if (s_axi_bvalid === 1'b1 && !reported) begin
+        fail($sformatf("%s: write response valid high at %s (%s) for the COMMIT accepted at %s", name,
+                       edge_name("F", fall_edge, now_edge), edge_name("R", first_edge, now_edge),
+                       edge_name("F", fall_edge, accept_edge)));
+        reported = 1;
+      end
+      if (accept_edge < 0 && s_axi_bvalid === 1'b1 && !reported) begin
+        fail($sformatf("%s: write response valid high at %s before the COMMIT was accepted", name,
+                       edge_name("F", fall_edge, now_edge)));
+        reported = 1;
+      end
+      @(negedge clk);
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+    end while (now_edge < first_edge + 2 * PULSE_WATCH);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    write_accepted = 0;
+  endtask
+
+  // the outcome is read from STATUS.done, which the core reset before each case has cleared
+  task automatic pulse_commit(input logic [7:0] flags, input int offset, input int old_version, input int new_version,
+                              input int cycles, input int extra_ps);
+    bit early;
+    bit applied;
+    int now_edge;
+    int first_edge;
+    int fall_edge;
+    int anchor;
+    int due_edge;
+    int accept_edge;
+    int response_edge;
+    int start;
+    logic [1:0] resp;
+    logic [31:0] status;
+    string name;
+    string accepted;
+    string answer;
+    string outcome;
+    early = flags[3];
+    name = pulse_name(0, cycles, extra_ps, early);
+    s_axi_bready = 1'b1;
+    step_axi_edge(now_edge);
+    first_edge = now_edge + 2 * PULSE_AHEAD;
+    anchor = first_edge - int'(early);
+    fall_edge = anchor - cycles;
+    if ((fall_edge - now_edge) % 2 != 0) fall_edge++;
+    due_edge = fall_edge + 2 * (offset - 1);
+    if (due_edge - 4 <= now_edge) begin
+      fail($sformatf("%s: COMMIT due at offset %0d cannot be placed", name, offset));
+      return;
+    end
+
+    // the valids follow the reset at once, as an asynchronously reset master drives them
+    fork
+      reset_pulse(0, anchor, cycles, extra_ps);
+      commit_across(name, due_edge - 4, fall_edge, first_edge, accept_edge, response_edge, resp);
+      begin
+        @(negedge s_axi_aresetn);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+    join
+
+    start = cycle;
+    do begin
+      do_read(STATUS, 0, 0, OKAY, status);
+      if (status[0] !== 1'b0) repeat (8) @(negedge clk);
+    end while (status[0] !== 1'b0 && cycle - start < DONE_TIMEOUT);
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("%s: STATUS still busy %0d cycles after the pulse (last %08h)", name, DONE_TIMEOUT, status));
+    end
+    applied = status[1] === 1'b1;
+
+    if (accept_edge < 0 && applied) begin
+      fail($sformatf("%s: COMMIT due at %s applied without a handshake", name, edge_name("F", fall_edge, due_edge)));
+    end
+    if (response_edge >= 0 && resp !== OKAY) begin
+      fail($sformatf("%s: COMMIT answered %s at %s", name, response_name(resp), edge_name("F", fall_edge, response_edge)));
+    end else if (response_edge >= 0 && !applied) begin
+      fail($sformatf("%s: COMMIT answered OKAY at %s and then discarded", name, edge_name("F", fall_edge, response_edge)));
+    end
+
+    if (accept_edge >= 0) accepted = $sformatf("accepted at %s", edge_name("F", fall_edge, accept_edge));
+    else accepted = "not accepted";
+    if (response_edge >= 0) answer = $sformatf("answered %s at %s", response_name(resp), edge_name("F", fall_edge, response_edge));
+    else answer = "no response";
+    if (applied) outcome = "applied";
+    else outcome = "discarded";
+    $display("short_reset: %s: COMMIT due at %s, %s, %s, %s", name, edge_name("F", fall_edge, due_edge), accepted, answer,
+             outcome);
+    if (applied) commits_applied++;
+    else commits_discarded++;
+
+    // every case starts again from the tables of a core reset, so the lanes' order check starts again too
+    branch_taken = applied;
+    version_lo = applied ? new_version : old_version;
+    version_hi = version_lo;
+    for (int i = 0; i < LANE_COUNT; i++) lane_min[i] = version_lo;
   endtask
 
   // script
@@ -1201,8 +1342,8 @@ module sav_tb;
       expect_value = op[63:32];
       mask = op[31:0];
 
-      // after a core pulse, operations for one outcome of its write only
-      if ((flags[7] && !write_held) || (flags[6] && write_held)) continue;
+      // after a short pulse, operations for one of its outcomes only
+      if ((flags[7] && !branch_taken) || (flags[6] && branch_taken)) continue;
 
       case (code)
         OP_END: return;
@@ -1263,6 +1404,8 @@ module sav_tb;
         OP_MEASURE_STOP: measure_to = cycle + 1;
         OP_AXI_PULSE: pulse_axi(flags, addr, data, expect_value, int'(mask[31:16]), int'(mask[15:0]));
         OP_CORE_PULSE: pulse_core(flags, addr, data, int'($signed(expect_value)), int'(mask[31:16]), int'(mask[15:0]));
+        OP_COMMIT_PULSE: pulse_commit(flags, int'($signed(data)), int'(expect_value[7:0]), int'(expect_value[15:8]),
+                                      int'(mask[31:16]), int'(mask[15:0]));
         default: begin
           fail($sformatf("unknown script operation %02h at %0d", code, pc));
           return;
@@ -1344,9 +1487,11 @@ module sav_tb;
     write_accepted = 0;
     read_accepted = 0;
     async_count = 0;
-    write_held = 0;
+    branch_taken = 0;
     pulse_writes = 0;
     pulse_writes_in_window = 0;
+    commits_applied = 0;
+    commits_discarded = 0;
     sram_check_bound = 0;
     for (int n = 0; n < 4; n++) begin
       sram_reads[n] = 0;
@@ -1411,6 +1556,10 @@ module sav_tb;
     if (pulse_writes > 0) begin
       $display("note: %0d of %0d writes around a short core reset accepted 1 to 4 s_axi_aclk edges after its fall",
                pulse_writes_in_window, pulse_writes);
+    end
+    if (commits_applied + commits_discarded > 0) begin
+      $display("note: %0d COMMITs met a short AXI reset, %0d applied and %0d discarded",
+               commits_applied + commits_discarded, commits_applied, commits_discarded);
     end
     if (wrong_phase_headers > 0) $display("note: %0d headers presented in the wrong phase", wrong_phase_headers);
     if (closed_headers > 0) $display("note: %0d headers presented while hdr_slot[1] was low", closed_headers);
