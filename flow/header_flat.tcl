@@ -39,7 +39,47 @@ foreach corner {slow fast} {
     }
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+
+# port budgets
+# sign-off times one corner at a time, so each corner's budgets count from the top's own register
+# nearest that corner's mean arrival. with both corners in one session the helper takes one register
+# for both, which read hdr_valid[6] 12 ps off sign-off's hold in r17. the header inputs therefore take
+# the slow corner's reference for setup and the fast corner's for hold, as flat timing does
+proc corner_reference {clock corner} {
+    set sinks [::clock_arrival::sinks $clock]
+    if {![dict exists $sinks $corner]} {
+        error "header: no register of $clock has an arrival at $corner"
+    }
+    set pins [dict get $sinks $corner]
+    set mean [::clock_arrival::mean $pins]
+    set best ""
+    set best_gap 1e9
+    foreach pin [lsort [dict keys $pins]] {
+        set gap [expr {abs([dict get $pins $pin] - $mean)}]
+        if {$gap < $best_gap} {
+            set best $pin
+            set best_gap $gap
+        }
+    }
+    list -clock $clock -reference_pin $best
+}
+
+set file [open $::env(SDC_FILE)]
+set sdc [read $file]
+close $file
+set edits [regsub -line {^source /opt/signoff/sdc.tcl$} $sdc "&\nsource scripts/top_reference.tcl" sdc]
+incr edits [regsub -line {^(set_input_delay )\{\*\}\$core( -max \S+ \[get_ports \{hdr_valid)} $sdc \
+    {\1{*}[corner_reference clk slow]\2} sdc]
+incr edits [regsub -line {^(set_input_delay )\{\*\}\$core( -min \S+ \[get_ports \{hdr_valid)} $sdc \
+    {\1{*}[corner_reference clk fast]\2} sdc]
+if {$edits != 3} {
+    error "header: $::env(SDC_FILE) no longer has the budget helper and the header input delays in the expected form"
+}
+set sdc_file $::env(RESULT_DIR)/eco/header.sdc
+set file [open $sdc_file w]
+puts -nonewline $file $sdc
+close $file
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # setup and hold of one input, each the worse of both corners
