@@ -116,23 +116,31 @@ $(PIPE)/7_global_route.odb: $(PIPE)/7_global_route.sum
 	$(call run_logged,$(PIPE)/logs/7_global_route.log,global route,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/6_cts.odb $(PNR) flow/global_route.tcl)
 
 $(PIPE)/8_route.sum: FORCE | $(PIPE)/7_global_route.odb
-	$(call stage_sum,$(PIPE)/7_global_route.odb flow/detail_route.tcl flow/extract.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
+	$(call stage_sum,$(PIPE)/7_global_route.odb flow/detail_route.tcl flow/extract.tcl flow/routed_timing.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(PIPE)/8_route.odb: $(PIPE)/8_route.sum
 	$(call run_logged,$(PIPE)/logs/8_route.log,detailed route,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/7_global_route.odb $(PNR) flow/detail_route.tcl)
 	$(call run_logged,$(PIPE)/logs/8_extract.log,parasitics,env $(PIPE_ENV) $(PNR_HOOKS) $(PIPE_CORNER_LIBS) DEF_FILE=$(PIPE)/final/sav_pipe.def \
-		SPEF_STEM=$(PIPE)/8_route REPORT_STEM=$(PIPE)/reports/8_route $(EXTRACT) flow/extract.tcl)
+		SPEF_STEM=$(PIPE)/8_route $(EXTRACT) flow/extract.tcl)
+	$(call run_logged,$(PIPE)/logs/8_timing_slow.log,routed setup at SS,env $(PIPE_ENV) $(PIPE_CORNER_LIBS) CORNER=slow \
+		DEF_FILE=$(PIPE)/final/sav_pipe.def SPEF_STEM=$(PIPE)/8_route REPORT_STEM=$(PIPE)/reports/8_route $(EXTRACT) flow/routed_timing.tcl)
+	$(call run_logged,$(PIPE)/logs/8_timing_fast.log,routed hold at FF,env $(PIPE_ENV) $(PIPE_CORNER_LIBS) CORNER=fast \
+		DEF_FILE=$(PIPE)/final/sav_pipe.def SPEF_STEM=$(PIPE)/8_route REPORT_STEM=$(PIPE)/reports/8_route $(EXTRACT) flow/routed_timing.tcl)
 
 # partition timing eco
 # the last misses are mended on the routed database, which the route stage leaves as it is
 $(PIPE)/9_eco.sum: FORCE | $(PIPE)/8_route.odb
-	$(call stage_sum,$(PIPE)/8_route.odb flow/pipe_eco.tcl flow/extract.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
+	$(call stage_sum,$(PIPE)/8_route.odb flow/pipe_eco.tcl flow/extract.tcl flow/routed_timing.tcl flow/sav_pipe.settings.tcl constraints/sav_pipe.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) $(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(PIPE)/final/sav_pipe.def: $(PIPE)/9_eco.sum
 	$(call run_logged,$(PIPE)/logs/9_eco.log,timing eco,env $(PIPE_ENV) $(PIPE_LAYOUT_VARS) $(PIPE_CORNER_LIBS) INPUT_DB=$(PIPE)/8_route.odb \
 		ROUTE_SPEF_STEM=$(PIPE)/8_route $(PNR) flow/pipe_eco.tcl)
 	$(call run_logged,$(PIPE)/logs/9_extract.log,parasitics,env $(PIPE_ENV) $(PNR_HOOKS) $(PIPE_CORNER_LIBS) DEF_FILE=$(PIPE)/final/sav_pipe.def \
-		SPEF_STEM=$(PIPE)/final/sav_pipe REPORT_STEM=$(PIPE)/reports/9_eco $(EXTRACT) flow/extract.tcl)
+		SPEF_STEM=$(PIPE)/final/sav_pipe $(EXTRACT) flow/extract.tcl)
+	$(call run_logged,$(PIPE)/logs/9_timing_slow.log,final setup at SS,env $(PIPE_ENV) $(PIPE_CORNER_LIBS) CORNER=slow \
+		DEF_FILE=$(PIPE)/final/sav_pipe.def SPEF_STEM=$(PIPE)/final/sav_pipe REPORT_STEM=$(PIPE)/reports/9_eco $(EXTRACT) flow/routed_timing.tcl)
+	$(call run_logged,$(PIPE)/logs/9_timing_fast.log,final hold at FF,env $(PIPE_ENV) $(PIPE_CORNER_LIBS) CORNER=fast \
+		DEF_FILE=$(PIPE)/final/sav_pipe.def SPEF_STEM=$(PIPE)/final/sav_pipe REPORT_STEM=$(PIPE)/reports/9_eco $(EXTRACT) flow/routed_timing.tcl)
 
 # placed partition
 # timing of the saved placement in a session of its own, on placement estimates and on trial routes
@@ -300,31 +308,39 @@ $(TOP)/7_global_route.odb: $(TOP)/7_global_route.sum
 	$(call run_logged,$(TOP)/logs/7_global_route.log,top global route,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/6_cts.odb $(PNR) flow/global_route.tcl)
 
 $(TOP)/8_route.sum: FORCE | $(TOP)/7_global_route.odb
-	$(call stage_sum,$(TOP)/7_global_route.odb flow/detail_route.tcl flow/extract.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+	$(call stage_sum,$(TOP)/7_global_route.odb flow/detail_route.tcl flow/extract.tcl flow/routed_timing.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(TOP)/8_route.odb: $(TOP)/8_route.sum
 	$(call run_logged,$(TOP)/logs/8_route.log,top detailed route,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/7_global_route.odb $(PNR) flow/detail_route.tcl)
 	$(call run_logged,$(TOP)/logs/8_extract.log,top parasitics,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) DEF_FILE=$(TOP)/final/sav_top.def \
-		SPEF_STEM=$(TOP)/8_route REPORT_STEM=$(TOP)/reports/8_route $(EXTRACT) flow/extract.tcl)
+		SPEF_STEM=$(TOP)/8_route $(EXTRACT) flow/extract.tcl)
+	$(call run_logged,$(TOP)/logs/8_timing_slow.log,top routed setup at SS,env $(TOP_ENV) $(TOP_CORNER_LIBS) CORNER=slow \
+		DEF_FILE=$(TOP)/final/sav_top.def SPEF_STEM=$(TOP)/8_route REPORT_STEM=$(TOP)/reports/8_route $(EXTRACT) flow/routed_timing.tcl)
+	$(call run_logged,$(TOP)/logs/8_timing_fast.log,top routed hold at FF,env $(TOP_ENV) $(TOP_CORNER_LIBS) CORNER=fast \
+		DEF_FILE=$(TOP)/final/sav_top.def SPEF_STEM=$(TOP)/8_route REPORT_STEM=$(TOP)/reports/8_route $(EXTRACT) flow/routed_timing.tcl)
 
 # top timing eco
 # the last misses are mended on the routed database, which the route stage leaves as it is
 $(TOP)/9_eco.sum: FORCE | $(TOP)/8_route.odb
-	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/extract.tcl flow/clock_groups.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
+	$(call stage_sum,$(TOP)/8_route.odb flow/top_eco.tcl flow/extract.tcl flow/routed_timing.tcl flow/clock_groups.tcl flow/sav_top.settings.tcl constraints/sav_top.func.sdc \
 		constraints/scan_free.sdc tools/hooks/estimates.tcl flow/header_flat.tcl flow/header_apply.tcl $(PIPE)/final/sav_pipe.v \
 		$(PIPE)/final/sav_pipe.slow.spef $(PIPE)/final/sav_pipe.fast.spef,$(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(LAYOUT_DONT_USE))
 $(TOP)/final/sav_top.def: $(TOP)/9_eco.sum
 	$(call run_logged,$(TOP)/logs/9_eco.log,top timing eco,env $(TOP_ENV) $(TOP_LAYOUT_VARS) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/8_route.odb \
 		ROUTE_SPEF_STEM=$(TOP)/8_route $(PNR) flow/top_eco.tcl)
 	$(call run_logged,$(TOP)/logs/9_extract.log,top parasitics,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) DEF_FILE=$(TOP)/final/sav_top.def \
-		SPEF_STEM=$(TOP)/final/sav_top REPORT_STEM=$(TOP)/reports/9_eco $(EXTRACT) flow/extract.tcl)
+		SPEF_STEM=$(TOP)/final/sav_top $(EXTRACT) flow/extract.tcl)
 	$(call run_logged,$(TOP)/logs/9_header_flat.log,top header inputs in flat timing,env $(TOP_ENV) SLOW_LIB_FILES="$(call flat_libs,slow)" \
 		FAST_LIB_FILES="$(call flat_libs,fast)" TOP_NETLIST=$(TOP)/final/sav_top.v PIPE_NETLIST=$(PIPE)/final/sav_pipe.v \
 		TOP_SPEF_STEM=$(TOP)/final/sav_top PIPE_SPEF_STEM=$(PIPE)/final/sav_pipe SWAP_FILE=$(TOP)/eco/header_swaps.txt $(PNR) flow/header_flat.tcl)
 	$(call run_logged,$(TOP)/logs/9_header_apply.log,top header flavors,env $(TOP_ENV) $(TOP_CORNER_LIBS) INPUT_DB=$(TOP)/final/sav_top.odb \
 		SWAP_FILE=$(TOP)/eco/header_swaps.txt $(PNR) flow/header_apply.tcl)
-	$(call run_logged,$(TOP)/logs/9_extract_final.log,top parasitics and reports of the final layout,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) \
-		DEF_FILE=$(TOP)/final/sav_top.def SPEF_STEM=$(TOP)/final/sav_top REPORT_STEM=$(TOP)/reports/9_eco $(EXTRACT) flow/extract.tcl)
+	$(call run_logged,$(TOP)/logs/9_extract_final.log,top parasitics of the final layout,env $(TOP_ENV) $(PNR_HOOKS) $(TOP_CORNER_LIBS) \
+		DEF_FILE=$(TOP)/final/sav_top.def SPEF_STEM=$(TOP)/final/sav_top $(EXTRACT) flow/extract.tcl)
+	$(call run_logged,$(TOP)/logs/9_timing_slow.log,top final setup at SS,env $(TOP_ENV) $(TOP_CORNER_LIBS) CORNER=slow \
+		DEF_FILE=$(TOP)/final/sav_top.def SPEF_STEM=$(TOP)/final/sav_top REPORT_STEM=$(TOP)/reports/9_eco $(EXTRACT) flow/routed_timing.tcl)
+	$(call run_logged,$(TOP)/logs/9_timing_fast.log,top final hold at FF,env $(TOP_ENV) $(TOP_CORNER_LIBS) CORNER=fast \
+		DEF_FILE=$(TOP)/final/sav_top.def SPEF_STEM=$(TOP)/final/sav_top REPORT_STEM=$(TOP)/reports/9_eco $(EXTRACT) flow/routed_timing.tcl)
 
 # top gds
 # the partition's own gds goes in with the standard cells

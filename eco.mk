@@ -48,7 +48,7 @@ eco-route: $(ECO_PIPE)/final/sav_pipe.def
 
 $(ECO_PIPE)/9_eco.sum: FORCE | $(ECO_PIPE)/synth/sav_pipe.v
 	$(call stage_sum,$(ECO_BASE_DB) $(ECO_PIPE)/synth/sav_pipe.v flow/eco_state.tcl flow/sav_pipe.settings.tcl \
-		flow/extract.tcl constraints/sav_pipe.func.sdc constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) \
+		flow/extract.tcl flow/routed_timing.tcl constraints/sav_pipe.func.sdc constraints/scan_free.sdc tools/hooks/estimates.tcl,$(PIPE_LIBS_SLOW) \
 		$(PIPE_LIBS_FAST) $(LAYOUT_DONT_USE) $(ECO_REGISTERS))
 $(ECO_PIPE)/final/sav_pipe.def: $(ECO_PIPE)/9_eco.sum
 	$(call run_logged,$(ECO_PIPE)/logs/9_eco.log,state eco,env $(PIPE_ENV) RESULT_DIR=$(ECO_PIPE) $(PIPE_LAYOUT_VARS) \
@@ -56,9 +56,13 @@ $(ECO_PIPE)/final/sav_pipe.def: $(ECO_PIPE)/9_eco.sum
 		ECO_REGISTERS="$(ECO_REGISTERS)" $(PNR) flow/eco_state.tcl)
 	@grep -E '^eco: [0-9]+ (gates|cells|nets)' $(ECO_PIPE)/logs/9_eco.log
 	$(call run_logged,$(ECO_PIPE)/logs/9_extract.log,revision parasitics,env $(PIPE_ENV) $(PNR_HOOKS) $(PIPE_CORNER_LIBS) \
-		DEF_FILE=$(ECO_PIPE)/final/sav_pipe.def SPEF_STEM=$(ECO_PIPE)/final/sav_pipe REPORT_STEM=$(ECO_PIPE)/reports/9_eco \
+		DEF_FILE=$(ECO_PIPE)/final/sav_pipe.def SPEF_STEM=$(ECO_PIPE)/final/sav_pipe \
 		$(EXTRACT) flow/extract.tcl)
-	@grep -E '^(worst slack|tns)' $(ECO_PIPE)/logs/9_extract.log
+	$(call run_logged,$(ECO_PIPE)/logs/9_timing_slow.log,revision setup at SS,env $(PIPE_ENV) $(PIPE_CORNER_LIBS) CORNER=slow \
+		DEF_FILE=$(ECO_PIPE)/final/sav_pipe.def SPEF_STEM=$(ECO_PIPE)/final/sav_pipe REPORT_STEM=$(ECO_PIPE)/reports/9_eco $(EXTRACT) flow/routed_timing.tcl)
+	$(call run_logged,$(ECO_PIPE)/logs/9_timing_fast.log,revision hold at FF,env $(PIPE_ENV) $(PIPE_CORNER_LIBS) CORNER=fast \
+		DEF_FILE=$(ECO_PIPE)/final/sav_pipe.def SPEF_STEM=$(ECO_PIPE)/final/sav_pipe REPORT_STEM=$(ECO_PIPE)/reports/9_eco $(EXTRACT) flow/routed_timing.tcl)
+	@grep -h -E '^(worst slack|tns)' $(ECO_PIPE)/logs/9_timing_slow.log $(ECO_PIPE)/logs/9_timing_fast.log
 
 # revision views
 # as the base partition's: one session a corner, from the func constraints without driving cells, their derates kept

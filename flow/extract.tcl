@@ -1,11 +1,4 @@
 source $::env(SETTINGS)
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
-}
 
 # parasitics of the written layout
 # the layout is read back from its def, as every later reader sees it, and extracted by the tool that
@@ -38,18 +31,3 @@ foreach corner {slow typical fast} {
     write_spef $::env(SPEF_STEM).$corner.spef
 }
 
-# routed timing
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source constraints/scan_free.sdc
-set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(SPEF_STEM).slow.spef
-read_spef -corner fast $::env(SPEF_STEM).fast.spef
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-set stem $::env(REPORT_STEM)
-report_checks -path_delay max -group_path_count 30 -fields {slew capacitance fanout} -digits 1 > ${stem}_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > ${stem}_hold.rpt
