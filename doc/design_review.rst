@@ -64,9 +64,10 @@ Plan review
        fell. With ``s_axi_aresetn`` instead, the late answer was returned to the next read.
      - serious
      - Each reset is synchronized into both domains. A core reset ends an accepted transfer with
-       SLVERR, and an AXI reset clears the core side of the pending request.
+       SLVERR, and an AXI reset clears the core side of the pending request. The core side takes
+       the AXI reset from the slave's synchronizer, so both act at the same edge.
      - bench runs core_reset and axi_reset (a read and a write in flight, then an access in the
-       first cycle after the reset ends)
+       first cycle after the reset ends), and short_reset (pulses from 50 ps to three cycles)
    * - R7
      - A read of the counter cleared last, in the first AXI cycle after core reset, returned
        power-up contents, and a COMMIT in that window raced the action table clear.
@@ -176,8 +177,10 @@ Second reading of the plan
        AXI reset just before an edge could corrupt a request passing into the core.
      - serious
      - In each synchronizer the asynchronously cleared stages are followed by two plain flops, and
-       every reset is driven from the last one, so assertion is synchronous too.
-     - bench runs axi_reset and core_reset (a request pending as the reset falls), and the
+       every reset is driven from the last one, so assertion is synchronous too. The last cleared
+       stage of the AXI synchronizer also holds the slave's response valids low, and drives no
+       register.
+     - bench runs axi_reset, core_reset and short_reset (a request pending as the reset falls), and the
        sign-off crossings check, which holds each raw reset to the first stages of its synchronizers
    * - S3
      - A commit switched all four roots even when only one was staged. After an AXI reset had

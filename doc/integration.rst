@@ -46,10 +46,10 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are active low and may
-be asserted at any time, in either order, without a clock edge. Each is synchronized into both
-domains, and release is synchronous. A pulse that meets the clear pin's minimum width resets the
-whole domain, because the synchronizer keeps the reset asserted for at least four edges after
-release.
+be asserted at any time, in either order, without a clock edge. Release is synchronous. A pulse
+of any width that meets the clear pin's minimum resets the whole domain. The logic leaves reset
+at the 5th edge after the release at the earliest, the AXI responses are held low from the fall,
+and a transfer presented after the release waits until the slave's reset has ended.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +107,8 @@ every lane, table content and traffic pattern. The verdict carries the header's 
 one lane arrive in header order. ``vrd_data`` is undefined while ``vrd_valid`` is low. The block
 drives the verdicts with an output delay of 320 ps.
 
-After ``rst_n`` falls, verdicts of lookups already in the lanes can still appear, and
-``vrd_valid`` is sampled low from the 8th edge. Lookups cut off by the reset get no verdict, so
+After ``rst_n`` falls, verdicts of lookups already in the lanes can still appear, complete and
+correct, and ``vrd_valid`` is sampled low from the 8th edge. Lookups cut off by the reset get no verdict, so
 the traffic manager must release their buffer space on a core reset. An AXI reset does not affect
 the verdicts.
 
@@ -121,12 +121,16 @@ AXI4-Lite at reset
    * - condition
      - slave behaviour
    * - ``rst_n`` low, or initialization not ended
-     - no transfer is accepted, and a transfer in flight ends with SLVERR
+     - no transfer is accepted from the 4th edge of ``s_axi_aclk`` after the fall, and a transfer
+       in flight ends with SLVERR and no effect, or with OKAY if the core served it before its
+       reset
    * - ``s_axi_aresetn`` low
-     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-       ``s_axi_rvalid`` are sampled low from the 4th edge of ``s_axi_aclk``
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the fall, and ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` are sampled low from the 3rd edge of ``s_axi_aclk``.
+       A transfer accepted before the fall gets no response.
    * - ``s_axi_aresetn`` released
-     - the first handshake is sampled at the 5th edge of ``s_axi_aclk`` at the earliest
+     - the first handshake is sampled at the 5th edge of ``s_axi_aclk`` at the earliest, for a
+       pulse of any width
    * - both released, initialization ended
      - one transfer at a time, a write before a read presented together
 

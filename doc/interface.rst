@@ -271,10 +271,14 @@ AXI4-Lite slave
 ---------------
 
 The slave serves one transfer at a time. A write needs both its address and its data. When a
-write and a read are presented together, the write is served first. Addresses are byte
-addresses, and bits 1 .. 0 are ignored. A write applies the bytes that ``s_axi_wstrb`` selects,
-and unselected bytes of a command register read as zero. Reads of unmapped addresses return 0
-with OKAY, writes to them and to read-only registers are ignored with OKAY.
+write and a read are presented together, the write is served first. Transfers are served in the
+order of their first handshake (AW or W for a write), a write first when both fall on one edge.
+Each ready rises one ``s_axi_aclk`` cycle after its valid is first sampled high, so a handshake
+is sampled at the second edge that sees the valid at the earliest. Addresses are byte addresses,
+and bits 1 .. 0 are ignored. A write applies the bytes that ``s_axi_wstrb`` selects, and
+unselected bytes of a command register read as zero. Reads of unmapped addresses return 0 with
+OKAY, writes to them and to read-only registers are ignored with OKAY. Reads of write-only
+registers return 0 with OKAY, and bits that the tables do not name read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -336,10 +340,11 @@ with OKAY, writes to them and to read-only registers are ignored with OKAY.
        discards the staged roots
    * - 3
      - ``refused``
-     - sticky, set when COMMIT is refused for more than eight action writes to one pipe; W1C
+     - sticky, set when the action limit alone refuses a COMMIT; W1C
    * - 4
      - ``phase_error``
-     - sticky, set by a header in the wrong phase; W1C
+     - sticky, set by a header in the wrong phase; W1C. A ``STATUS`` read accepted 8 or more
+       cycles after the edge that samples the header sees it.
 
 Table targets of ``JWRITE``: 0 to 11 level SRAM ``k`` (both lanes), 12 to 15 result bank 0 to 3,
 16 to 19 bucket SRAM 0 to 3, 20 action table (row ``{peer, state}``, data bits 31 .. 0). A
@@ -375,7 +380,9 @@ Counters
 is incremented once per verdict. A read of the low word returns the low word and captures the
 high word, and a read of the high word returns the last captured value. A counter read includes
 every verdict driven at least 8 ``clk`` cycles before its AR handshake, and no verdict driven after its
-R handshake. The counters wrap at 2^64.
+R handshake. A counter read is answered within 32 cycles of its AR handshake while the parser keeps
+the slot rule. The counters wrap at 2^64. Verdicts that appear after ``rst_n`` falls may or may
+not be counted.
 
 Resets and initialization
 -------------------------
@@ -386,16 +393,41 @@ Initialization zeroes every counter and every action table. ``hdr_slot[1]`` rise
 transfer before ``hdr_slot[1]`` is high. Roots come out of core reset invalid, and SRAM
 contents are not reset.
 
-While ``rst_n`` is low, ``vrd_valid`` is low from the eighth edge of ``clk`` after ``rst_n``
-falls. A transfer in flight ends with SLVERR, and new ones are not accepted. Lookups in the
-lanes are lost. ``reset_seen`` is set.
+After ``rst_n`` falls, ``hdr_slot[1]`` and ``vrd_valid`` are sampled low from the 8th edge of
+``clk``. Lookups in the lanes are lost. From the 4th edge of ``s_axi_aclk`` after the fall the
+slave accepts no transfer until initialization ends. A transfer accepted before the fall, or
+before that edge, ends with OKAY if the core served it before its reset, and otherwise with
+SLVERR and no effect.
 
-While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the fourth edge of ``s_axi_aclk`` after it
-falls. Lookups, counters and a committed batch go on. A pending request is dropped, an
-uncommitted batch (journal count, staged roots and changed flags) is discarded, and
-``reset_seen`` is set. After ``s_axi_aresetn`` rises, the slave accepts transfers from the
-fifth edge of ``s_axi_aclk`` on, because the release passes all four synchronizer stages.
+After ``s_axi_aresetn`` falls, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low at once, and
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are sampled low from the 3rd edge of
+``s_axi_aclk``. Lookups, counters and a committed batch go on. A pending request is dropped, and
+a transfer accepted before the fall gets no response. After ``s_axi_aresetn`` rises, the slave
+accepts transfers from the 5th edge of ``s_axi_aclk`` on, for a pulse of any width. A COMMIT
+met by the reset is either applied whole or discarded whole.
+
+What each reset does to the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - sets
+     - keeps
+   * - core reset
+     - ``busy``, ``done``, ``refused``, ``phase_error``, ``JDATA``, the journal count, the staged
+       roots and the captured high word
+     - ``reset_seen``
+     - nothing
+   * - AXI reset outside busy
+     - the journal count and the staged roots (pointer, valid, mask and changed flag)
+     - ``reset_seen``
+     - ``JDATA``, ``done``, ``refused``, ``phase_error`` and the captured high word
+   * - AXI reset during busy
+     - nothing
+     - ``reset_seen``
+     - the batch being applied, which completes as usual
 
 Both resets are released through synchronizers, and their assertion also reaches the logic
 through ordinary flops, so every register sees its reset at an edge of its own clock.

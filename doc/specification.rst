@@ -8,8 +8,9 @@ action. The block is built on ASAP7 and runs at 1.41 GHz. Ports, registers, tabl
 cycle numbering are defined in the *Erica-SAV interface*, which this specification refers to
 instead of repeating its tables.
 
-The RTL is frozen at commit fb27ef7. A later change to it needs a reason from a report, a review
-or a failing test.
+The RTL is frozen at commit 9627f4e. A later change to it needs a reason from a report, a review
+or a failing test. The only change since the first freeze (fb27ef7) is the top's handling of short
+reset pulses, which the bench run ``short_reset`` failed.
 
 .. list-table::
    :header-rows: 1
@@ -299,16 +300,32 @@ read of the high word returns the captured value, so software reads a 64-bit val
 Resets and initialization
 -------------------------
 
-Each reset stops only the logic of its own domain and is synchronized into both clock domains, so
-four synchronizers are used. In each, two stages are cleared asynchronously and released
-synchronously, and two plain flops follow. Every reset in the domain is driven from the last plain
-flop, so both assertion and release reach the logic at an edge of that domain's clock and no
-pending request can be cut between edges. The cleared stages have no scan equivalent in the kit and
-stay off the scan chains. All other registers use synchronous resets, so the clocks must run while
-a reset is asserted.
+Each reset stops only the logic of its own domain. Three synchronizers are used: the core reset
+into ``clk`` and into ``s_axi_aclk``, and the AXI reset into ``s_axi_aclk``. In each, two stages
+are cleared asynchronously and released synchronously, and two plain flops follow. Every reset in
+the domain is driven from the last plain flop, so both assertion and release reach the logic at an
+edge of that domain's clock and no pending request can be cut between edges. The cleared stages
+have no scan equivalent in the kit and stay off the scan chains. All other registers use
+synchronous resets, so the clocks must run while a reset is asserted.
+
+The core side takes the AXI reset from the ``s_axi_aclk`` synchronizer through one ``clk``
+register, so the slave and the core side enter and leave the AXI reset at the same
+``s_axi_aclk`` edge. A command whose transfer the AXI reset drops has no effect. A COMMIT is
+therefore either applied whole, when it was accepted before the reset reached the core side, or
+discarded whole with the batch.
+
+A pulse that ends between two edges reaches the logic only after it has ended, because the plain
+flops delay the assertion by two edges. Two rules keep such a pulse from losing or inventing a
+transfer. The last cleared stage of the AXI synchronizer also holds ``s_axi_bvalid`` and
+``s_axi_rvalid`` low from the fall of ``s_axi_aresetn`` until the synchronized reset has cleared
+the responses, so no response to a transfer from before the reset is given after it. It drives
+nothing else. Each ready rises one edge after its valid is first sampled high, so a valid that
+the master raises after the first edge that follows the release is taken no earlier than the 5th,
+when the slave has been through its reset.
 
 The top registers the synchronized core reset once more for its own logic and once for each
-partition, and the partition uses its ``rst_n`` pin as a synchronous reset.
+partition. The channel stage above each partition registers it again, and the partition registers
+its ``rst_n`` pin once before using it as a synchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +337,7 @@ partition, and the partition uses its ``rst_n`` pin as a synchronous reset.
      - Lookups in the lanes are lost and verdicts stop. ``hdr_slot[1]`` falls. The AXI slave ends
        a transfer in flight with SLVERR and accepts no new one. ``reset_seen`` is set, the roots
        become invalid and SRAM contents are kept.
-     - ``vrd_valid`` sampled low from the 8th edge of ``clk``
+     - ``hdr_slot[1]`` and ``vrd_valid`` sampled low from the 8th edge of ``clk``
    * - ``rst_n`` rises
      - Counters and action tables are zeroed. Headers and AXI transfers are accepted once
        ``hdr_slot[1]`` is high.
@@ -329,15 +346,20 @@ partition, and the partition uses its ``rst_n`` pin as a synchronous reset.
      - The AXI outputs go idle and the core side drops a pending request. An uncommitted batch is
        discarded (journal count, staged roots and changed flags) and ``reset_seen`` is set.
        Lookups, counters and a committed batch go on.
-     - readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` sampled low from the 4th edge of
-       ``s_axi_aclk``
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` low from the fall, readies sampled low from the 3rd
+       edge of ``s_axi_aclk``
    * - ``s_axi_aresetn`` rises
      - The slave accepts transfers.
      - first handshake sampled at the 5th edge of ``s_axi_aclk`` at the earliest
 
 An AXI reset during busy leaves the journal, staged roots and changed flags to the batch being
-applied, which completes as usual. A transfer that the slave accepts after ``rst_n`` falls but
-before the core reset reaches the ``s_axi_aclk`` domain also ends with SLVERR.
+applied, which completes as usual.
+
+From the 4th edge of ``s_axi_aclk`` after ``rst_n`` falls the slave accepts no transfer until
+initialization ends. A transfer accepted before that edge ends with OKAY if the core served it
+before its reset, and the reset then clears what it wrote. Otherwise it ends with SLVERR and has
+no effect, because the core starts a request only after initialization and only while the slave
+waits for its answer.
 
 The bound after ``rst_n`` falls is made up as follows, with edge 1 the first edge after the fall.
 
@@ -351,11 +373,15 @@ The bound after ``rst_n`` falls is made up as follows, with edge 1 the first edg
    * - 3
      - the top's reset registers fall, the one to each partition included
    * - 4
-     - registers on the partition's ``rst_n`` and the top's own logic are reset
-   * - 5 to 7
-     - allowance for reset fan-out registers inside the partition, at most three levels
+     - the top's own logic is reset, and the channel stage falls
+   * - 5
+     - the partition's register on its ``rst_n`` pin falls
+   * - 6
+     - the partition's logic is reset
+   * - 7
+     - allowance for one level of reset fan-out inside the partition
    * - 8
-     - ``vrd_valid`` sampled low at the latest
+     - ``hdr_slot[1]`` and ``vrd_valid`` sampled low at the latest
 
 ``E0`` is the first edge of ``clk`` at which the synchronizer samples ``rst_n`` high. The
 initialization that follows is fixed in cycles.
@@ -370,26 +396,29 @@ initialization that follows is fixed in cycles.
    * - ``E0 + 4``
      - the top's reset registers rise
    * - ``E0 + 5``
-     - the top's logic and the partitions leave reset, the initialization count starts
+     - the top's logic leaves reset and the initialization count starts, and the channel stage
+       rises
+   * - ``E0 + 6``
+     - the partition's register on its ``rst_n`` pin rises
+   * - ``E0 + 7``
+     - the partitions leave reset
    * - ``E0 + 5`` to ``E0 + 132``
      - counters zeroed, 128 rows of each of the eight register files in parallel
-   * - ``E0 + 5`` to ``E0 + 265``
-     - each partition zeroes its 256 action rows within 260 cycles
+   * - ``E0 + 7`` to ``E0 + 262``
+     - each partition zeroes its 256 action rows
    * - ``E0 + 272``
-     - ``hdr_slot[1]`` rises, 7 cycles after the latest action clear
+     - ``hdr_slot[1]`` rises, 10 cycles after the last action clear
    * - ``E0 + 273``
      - first header can be sampled
 
 The AXI slave accepts its first transfer after ``hdr_slot[1]`` has risen and the end of
-initialization has crossed into the ``s_axi_aclk`` domain.
+initialization has crossed into the ``s_axi_aclk`` domain. The first handshake can be sampled at
+the second edge of ``s_axi_aclk`` after ``E0 + 272``.
 
 After ``s_axi_aresetn`` rises, the release also passes four synchronizer stages. The last stage
-is high after the 4th edge of ``s_axi_aclk``, and the slave's ready outputs follow it at once, so
-the first handshake can be sampled at the 5th. On the core side the copy of the AXI reset is released after four ``clk`` edges, two
-``s_axi_aclk`` cycles, so the core side is ready before the slave accepts a transfer.
+is high after the 4th edge of ``s_axi_aclk``, and the slave's readies follow it at once, so the
+first handshake can be sampled at the 5th. The core side leaves the AXI reset at the same edge.
 
-Floorplan
----------
 
 The die is a rectangle 409.86 um wide and 1,001.97 um tall, 2.44 times as tall as wide. A north
 strip holds the top's own logic, and the four partitions are stacked below it, ``u_pipe0`` in the
@@ -612,7 +641,8 @@ SRAMs
 
 The block holds 24 + 4 + 4 + 1 = 33 SRAMs per pipe and 132 + 8 + 2 = 142 in all. The SRAM timing
 views have one corner, so every figure that rests on their timing (218 ps clock to output, 50 ps
-setup and hold) is an estimate, and timing applies a 10% derate to them.
+setup and hold) is an estimate. Timing derates their delays and their setup and hold times by 10%
+in the pessimistic direction, so an SRAM's setup and hold checks read 55 ps at every corner.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
