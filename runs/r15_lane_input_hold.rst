@@ -4,8 +4,8 @@ r15: the header window's cause, and lane inputs that take their own hold delay
 Run r14 showed that the header capture flops inside the partition sit within 8 ps of its mean clock
 latency, 2 to 6 cells and 21 to 40 um from their pins, so none of those causes narrows the window of
 an ``hdr_valid`` input. This run takes the window apart path by path and tries a fix in the partition's
-flow. The fix is on branch ``lane-input-hold`` (commits 2a68d8e and c4f0710) and is not in release
-1.1: the top built on it first missed timing elsewhere, and once that was mended the header inputs
+flow. The fix stood on branch ``lane-input-hold`` (commits 2a68d8e and c4f0710), which this
+repository no longer holds, and is not in release 1.1: the top built on it first missed timing elsewhere, and once that was mended the header inputs
 still missed the aim on hold (below).
 
 Cause

@@ -94,8 +94,8 @@ The top's header stage (``9_header_flat.log``) changed the flavors of 79 cells::
 
 Its figures differ from flat timing's (+7.1 and +2.3 ps on the header inputs) because the stage lets
 the budget helper pick its reference register among the partitions' registers too, where flat timing
-and the top's timing through the views take the top's own; the fix is on branch ``lane-input-hold``
-(r15) and not in this release.
+and the top's timing through the views take the top's own. Commit 9a21b65 (r17) gives the stage
+the top's own register nearest each corner's mean.
 
 View against flat
 -----------------

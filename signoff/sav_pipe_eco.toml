@@ -91,8 +91,8 @@ input_ns = [0.0, 4.0]
 [frozen]
 start = "build/sav_pipe/final/sav_pipe.def"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["_24999_", "_25003_", "_25004_", "_25005_", "_25006_", "_25007_", "load_slew9773"]
-reason = "the base gates of the old state logic drove only the two state registers, so they had no load left once the revision's gates drove those registers, and the stage removed them (a slew buffer among them)"
+except = ["_25026_", "_25033_", "_25034_"]
+reason = "the base gates of the old state logic drove only the two state registers, so they had no load left once the revision's gates drove those registers, and the stage removed them. The names are those of the base netlist since r17, as the stage's log lists them (eco: removed)"
 
 [[goal]]
 figure = "cells_added"
