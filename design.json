@@ -72,7 +72,6 @@
    "+test=axi_reset",
    "+test=counters",
    "+test=phase_error",
-   "+test=short_reset",
    "+test=workload",
    "+test=sustained",
    "+test=random_tables +seed=2"

@@ -67,7 +67,7 @@ Plan review
        SLVERR, and an AXI reset clears the core side of the pending request. The core side takes
        the AXI reset from the slave's synchronizer, so both act at the same edge.
      - bench runs core_reset and axi_reset (a read and a write in flight, then an access in the
-       first cycle after the reset ends), and short_reset (pulses from 50 ps to three cycles)
+       first cycle after the reset ends, and short pulses from 50 ps to three cycles)
    * - R7
      - A read of the counter cleared last, in the first AXI cycle after core reset, returned
        power-up contents, and a COMMIT in that window raced the action table clear.
@@ -180,7 +180,7 @@ Second reading of the plan
        every reset is driven from the last one, so assertion is synchronous too. The last cleared
        stage of the AXI synchronizer also holds the slave's response valids low, and drives no
        register.
-     - bench runs axi_reset, core_reset and short_reset (a request pending as the reset falls), and the
+     - bench runs axi_reset and core_reset (a request pending as the reset falls, and short pulses), and the
        sign-off crossings check, which holds each raw reset to the first stages of its synchronizers
    * - S3
      - A commit switched all four roots even when only one was staged. After an AXI reset had

@@ -10,7 +10,8 @@ instead of repeating its tables.
 
 The RTL is frozen at commit 9627f4e. A later change to it needs a reason from a report, a review
 or a failing test. The only change since the first freeze (fb27ef7) is the top's handling of short
-reset pulses, which the bench run ``short_reset`` failed.
+reset pulses, which the short-pulse cases of the bench run ``axi_reset`` failed
+before it.
 
 .. list-table::
    :header-rows: 1

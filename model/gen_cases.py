@@ -1137,6 +1137,12 @@ def axi_reset(lanes):
     case.drain()
     for index in sample_counters(case, peers):
         case.counter(index)
+
+    # short pulses of both resets, then commits met by an axi reset
+    case.w1c(RESET_SEEN)
+    axi_pulses(case)
+    core_pulses(case)
+    commit_pulses(case)
     case.end()
     return case
 
@@ -1557,16 +1563,6 @@ def commit_pulses(case):
         case.drain()
 
 
-def short_reset(lanes):
-    case = Case("short_reset", lanes)
-    case.w1c(RESET_SEEN)
-    axi_pulses(case)
-    core_pulses(case)
-    commit_pulses(case)
-    case.end()
-    return case
-
-
 RUNS = {
     "rpki_directed": rpki_directed,
     "family_split": family_split,
@@ -1578,7 +1574,6 @@ RUNS = {
     "axi_reset": axi_reset,
     "counters": counters,
     "phase_error": phase_error,
-    "short_reset": short_reset,
     "workload": workload,
     "sustained": sustained,
 }

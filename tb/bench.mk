@@ -6,7 +6,7 @@ BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD ?= 0.709
 BENCH_RUNS ?= test=rpki_directed test=family_split test=random_tables,seed=1 test=batch_atomic \
-	test=busy_refusal test=core_reset test=axi_reset test=counters test=phase_error test=short_reset \
+	test=busy_refusal test=core_reset test=axi_reset test=counters test=phase_error \
 	test=workload test=sustained test=random_tables,seed=2
 
 BENCH_SOURCES = rtl/sav_pkg.sv $(filter-out rtl/sav_pkg.sv,$(sort $(wildcard rtl/*.sv))) \

@@ -77,7 +77,7 @@ tools named in `tools/README.rst`, with the ASAP7 platform under `$FLOW_HOME`. R
 
 | command | result |
 |---|---|
-| `make bench` | the thirteen testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make gds` | both levels from synthesis to GDS, with the partition's abstract |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in `build/handoff`, and of the invalid-length revision in `build/handoff/revision` |
