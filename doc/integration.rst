@@ -218,11 +218,12 @@ reads through the views within 2 ps of flat timing or worse (``make view-against
 Margins
 -------
 
-The figures are sign-off's in release 1.1, run r16: one ``make signoff`` on a clean checkout of
-commit c3f01f4 that ran all four configurations, and flat timing's on the same databases. The
-revision's partition views were written again on that build with the variation that commit adff17a
-keeps in them, and the revision's top was signed off again on them. DRC margin
-is counted in markers beyond a stock block's.
+The figures are sign-off's in release 1.2, run r17: one ``make signoff`` on a clean checkout of
+commit 3542e9e that built both levels and both revisions and signed off the partitions, with the
+revision's partition and both tops signed off again on the same build (commits f84ad23 and d68d141,
+which change no layout), and flat timing's on the same databases. DRC margin is counted in markers
+beyond a stock block's. A figure marked (est.) ends at an SRAM or register file, whose views have
+one typical corner, and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -234,63 +235,69 @@ is counted in markers beyond a stock block's.
      - DRC
      - verdict
    * - ``sav_pipe``, base
-     - +40.5 ps
-     - +12.6 ps
-     - 0.20% VDD, 0.22% VSS (limit 0.5%)
+     - +11.3 ps (est.)
+     - +10.3 ps
+     - 0.20% VDD, 0.21% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r16, also with ``--release``)
+     - SIGNOFF PASS (r17)
    * - ``sav_pipe``, invalid-length
-     - +40.5 ps
-     - +12.5 ps
-     - 0.20% VDD, 0.20% VSS (limit 0.5%)
+     - +11.3 ps (est.)
+     - +10.3 ps
+     - 0.20% VDD, 0.21% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r16, also with ``--release``)
+     - SIGNOFF PASS (r17)
    * - ``sav_top``, base
-     - +6.5 ps
-     - +1.4 ps
+     - +3.3 ps
+     - +1.7 ps
      - 2.24% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF PASS (r16)
+     - SIGNOFF PASS (r17)
    * - ``sav_top``, invalid-length
-     - +6.5 ps
-     - +1.4 ps
+     - +3.3 ps
+     - +1.7 ps
      - 2.24% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF OPEN, frozen only (r16)
+     - SIGNOFF OPEN, frozen only (r17)
    * - flat, base, mode func
-     - +3.5 ps
+     - +4.0 ps
      - +2.3 ps
      -
      -
-     - FLAT TIMING PASS (r16)
+     - FLAT TIMING PASS (r17)
    * - flat, base, mode shift
-     - +691.7 ps
+     - +688.7 ps
      - +2.3 ps
      -
      -
-     - FLAT TIMING PASS (r16)
+     - FLAT TIMING PASS (r17)
 
-The top's worst setup and worst hold are both ``hdr_valid[5]`` into pipe 2, through the views, as in
-flat timing: the header window below is the top's true margin, and the views no longer hide any of it.
-Flat timing's worst setup is a verdict output (+3.5 ps); on the header inputs it reads +7.1 ps of
-setup and +2.3 ps of hold.
+The partition's worst setup ends at a level SRAM's write-data pin and is an estimate. The worst
+paths into SRAMs and register files, from the routed reports of r17 and all estimates, read
++11.3 ps setup and +16.8 ps hold in the partition and +18.5 ps setup (a journal SRAM's enable) and
++84.7 ps hold (a counter register file) at the top. The SRAMs' setup and hold times are derated by
+10% in every mode at both levels, so those checks read 55 ps.
 
-The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 0.28% of its share
-for later changes. The top keeps 0.26% of its drop share, and its worst clock pin reads 34.8 ps of
-slew at TT against 60 ps. ``signoff/pending`` lists the open items with their causes.
+The top's worst setup (+3.3 ps, ``hdr_key[358]`` into pipe 2) and worst hold (+1.7 ps,
+``hdr_valid[6]`` into pipe 3) are both on header inputs, through the views. Flat timing reads the
+header inputs at +4.0 ps of setup and +2.3 ps of hold, so the header window below is the top's true
+margin. The top keeps 0.26% of its drop share, and its worst clock pin reads 36.7 ps of slew at TT
+against 60 ps.
 
-Inside the partition each ``hdr_valid`` input has a narrow window, about 9 ps in flat timing, between
-its setup into the update error flag and its hold into the lane's occupied flag. The cause is in the
-partition: the hold repair puts the delay that the short ``hdr_slot`` paths need on the D nets of those
-flags, which every ``hdr_valid`` path shares, 85 ps at SS on the error flag (run r15). The top's flow
-settles the flavors of the cells on each header input in flat timing (``flow/header_flat.tcl``) to
-share the window out. Since the views carry the partition's variation, the top's timing through them
-reads the header inputs as flat timing does, and the chip can time every port of ``sav_top`` through
-its view: ``make view-against-flat`` and ``make view-against-flat-shift`` find no port in either mode
-that reads more than 2 ps better through a view than flat (run r16). The top's own view reads every
-output 22 to 87 ps more pessimistic than flat, since in the chip's wrapper it gets no reconvergence
-credit against the top's reference register, and reads ``scan_out`` in mode ``func`` through a
-clock-to-output arc although the level holds it low there.
+The partition keeps 15 ps of hold margin in its own repair, and its drop leaves 0.29% of its share
+for later changes. ``signoff/pending`` lists the open items with their causes.
+
+Inside the partition each ``hdr_valid`` input has a narrow window between its setup into the update
+error flag and its hold into the lane's occupied flag. The cause is in the partition: the hold
+repair puts the delay that the short ``hdr_slot`` paths need on the D nets of those flags, which
+every ``hdr_valid`` path shares (run r15). The top's flow settles the flavors of the cells on each
+header input in flat timing (``flow/header_flat.tcl``) to share the window out, with each corner's
+budgets counted from the top's register nearest that corner's mean, as sign-off counts them. The
+chip can time every port of ``sav_top`` through the partitions' views: ``make view-against-flat``
+and ``make view-against-flat-shift`` find no port that reads more than 2 ps better through them than
+flat (run r17). Through the top's own view, the ``scan_in`` ports of ``u_pipe2`` read hold in mode
+shift 0.9 to 2.6 ps better than flat, with over 100 ps of slack, and every output 20 to 90 ps more
+pessimistic, since in the chip's wrapper it gets no reconvergence credit against the top's
+reference register.
 
 The SDC files source the sign-off command's constraint helper, which places each port budget at the
 mean clock arrival of the level's registers. A chip flow without it gives the same budgets with

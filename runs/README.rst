@@ -280,6 +280,36 @@ block's. Areas are the die's.
      - 0
      - 0
      - 410,667
+   * - r17
+     - ``sav_pipe``
+     - 9627f4e
+     - detailed route, before the partition's timing ECO stage
+     - -0.7
+     - -1.3
+     - +9.2
+     - 0
+     - 0
+     - 83,127
+   * - r17
+     - ``sav_pipe``
+     - 9627f4e
+     - sign-off, SIGNOFF PASS
+     - +11.3
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 83,127
+   * - r17
+     - ``sav_top``
+     - 9627f4e
+     - sign-off, SIGNOFF PASS
+     - +3.3
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 410,667
 
 Records
 -------
@@ -313,3 +343,5 @@ Records
   moved ahead of their fanout in the partition, and the top's trials on it (not released).
 - ``r16_release.rst``: release 1.1, the first ``make signoff`` with views that carry the block's
   variation, the view-against-flat table in modes func and shift, and the lock item run alone.
+- ``r17_release.rst``: release 1.2, the top's mend for short reset pulses, the SRAM checks derated,
+  the partition's timing ECO stage, routed reports and header budgets one corner at a time.

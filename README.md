@@ -7,52 +7,52 @@ state and a flowspec action, 34 cycles after the header. The block is built on A
 four copies of one hardened pipe (`sav_pipe`) under a top level (`sav_top`) that holds the AXI4-Lite
 port, the update journal and the packet counters.
 
-![sav_pipe routed, release run r16](runs/images/r13_sav_pipe_route.png)
+![sav_pipe routed, release run r17](runs/images/r17_sav_pipe_route.png)
 
-The routed partition of release run r16, drawn by `make pipe-route-picture` from its final DEF, which
-equals r13's byte for byte (SHA-256 prefix 0c1b07863e2a4350), so the picture is r13's file.
+The routed partition of release run r17, drawn by `make pipe-route-picture` from its final DEF.
 
 ## Targets
 
-Release 1.1 is run r16: one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit c3f01f4, which rebuilt both levels and both revisions to GDS with timing views that carry the
-block's own variation, and ran the sign-off of all four configurations and the project's own checks
-to their end in 3 h 48 min. The revision's partition views had been written without that variation;
-commit adff17a corrects them, and on the same build they were written again and the revision's top
-was signed off again. Commit 6164102 rebuilt the top from floorplan to the same final DEF, and its
-`make handoff` wrote the views of both revisions. Through the views the top reads its header inputs as
-flat timing does, and its worst setup and hold are those of the header window (`runs/r16_release.rst`).
+Release 1.2 is run r17: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit
+3542e9e, which holds the mend of the top's reset handling for short pulses and derates the SRAMs'
+setup and hold checks. It rebuilt both levels and both revisions to GDS, and ran the partitions'
+sign-offs and the project's own checks. The revision's partition was signed off again on the same
+build with commit f84ad23, whose frozen exceptions name the gates of this netlist, and both tops with
+commit d68d141, whose bench keeps sign-off's limit of twelve runs; neither change touches the layout
+(`runs/r17_release.rst`). Figures that end at an SRAM or register file rest on their typical-only
+views and are estimates, marked (est.) below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +40.5 / +12.6 ps; `sav_top` +6.5 / +1.4 ps, both on `hdr_valid[5]` into pipe 2 | r16 |
-| the same, invalid-length revision | slack at least 0 | `sav_pipe` +40.5 / +12.5 ps; `sav_top` with the revision's corrected views +6.5 / +1.4 ps | r16 |
-| flat timing across both levels, modes func and shift | slack at least 0 | func: setup at SS +3.5 ps, hold at FF +2.3 ps; shift: +691.7 / +2.3 ps | r16 |
-| header inputs in flat timing | aim of +10 ps setup and +5 ps hold | not met: `hdr_valid[5]` +7.1 / +2.3 ps; cause and a fix under trial in r15 | r16, r15 |
-| ports through the views against flat | none more than 2 ps better | none in modes func and shift; through the top's own view every input reads from 0.2 ps better to 7.1 ps worse, every output 22 to 87 ps worse | r16 |
-| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r16 |
-| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r16 |
-| partition utilization | 62% | 61.5% placed | check-floorplan, r16 |
-| channels between partitions | at most 12 um | 10.26 um | check-floorplan, r16 |
-| SLVT share | at most 35% of cells | 15.5% (partition), 24.6% (top), final, fill and tap cells left out | check-slvt, r16 |
-| static IR drop | 0.5% partition, 2.5% top | 0.20% VDD, 0.22% VSS; 2.24% VDD, 2.23% VSS | r16 |
-| clock pin slew at TT | at most 60 ps | 34.8 ps at the top | r16 |
-| DRC beyond a stock block's | none | 0; 0 | r16 |
-| ECO cells added or moved | at most 150 per partition | 14 added, 0 moved | r16 |
-| ECO equivalent to its patched RTL | proved | proved | r16, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS; both partitions also with `--release` on the r16 build; `sav_top_eco` SIGNOFF OPEN, frozen only, also on the corrected views | r16 |
+| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +11.3 ps (est., an SRAM write-data pin) / +10.3 ps; `sav_top` +3.3 ps (`hdr_key[358]` into pipe 2) / +1.7 ps (`hdr_valid[6]` into pipe 3), the header window | r17 |
+| the same, invalid-length revision | slack at least 0 | `sav_pipe` +11.3 (est.) / +10.3 ps; `sav_top` +3.3 / +1.7 ps, as the base | r17 |
+| SRAM and register file checks | slack at least 0 | worst in the routed reports: `sav_pipe` +11.3 / +16.8 ps (est.); `sav_top` +18.5 / +84.7 ps (est.) | r17 |
+| flat timing across both levels, modes func and shift | slack at least 0 | func: setup at SS +4.0 ps, hold at FF +2.3 ps; shift: +688.7 / +2.3 ps | r17 |
+| header inputs in flat timing | aim of +10 ps setup and +5 ps hold | not met: +4.0 / +2.3 ps; the cause lies in the partition (r15) | r17, r15 |
+| ports through the views against flat | none more than 2 ps better | met through the partitions' views in both modes; through the top's own view, in mode shift, four `scan_in` ports of `u_pipe2` read hold 2.1 to 2.6 ps better | r17 |
+| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r17 |
+| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r17 |
+| partition utilization | 62% | 61.4% placed | check-floorplan, r17 |
+| channels between partitions | at most 12 um | 10.26 um | check-floorplan, r17 |
+| SLVT share | at most 35% of cells | 14.0% (partition), 28.4% (top), final, fill and tap cells left out | check-slvt, r17 |
+| static IR drop | 0.5% partition, 2.5% top | 0.20% VDD, 0.21% VSS; 2.24% VDD, 2.23% VSS | r17 |
+| clock pin slew at TT | at most 60 ps | 36.7 ps at the top | r17 |
+| DRC beyond a stock block's | none | 0; 0 | r17 |
+| ECO cells added or moved | at most 150 per partition | 11 added, 0 moved | r17 |
+| ECO equivalent to its patched RTL | proved | proved | r17, `make equiv-eco` |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS; `sav_top_eco` SIGNOFF OPEN, frozen only | r17 |
 
-The design is not signed off. Both partitions and the base top pass the whole sign-off, and flat
-timing and every other own check pass. The revision's top stays open on frozen alone, which sign-off
-1.6d refuses on a final layout equal to its start: the revision keeps the base top's database, and
-`make check-eco-top` compares the two DEFs instead. In r16 the sign-off of `sav_pipe`, `sav_pipe_eco` and
-`sav_top` found no specification lock beside the checkout and left the lock item not applicable; it
-ran alone on the same checkout afterwards (`signoff run --only lock`) and passed for all three. The
-header inputs miss the release's aim of +10 ps setup and +5 ps hold in flat timing: run r15 names the cause inside the partition and tries a fix that is not in this release.
-Every open item stands in `signoff/pending` with its cause, and `runs/r16_release.rst` has the
-release run.
+The design is not signed off. Both partitions and the base top pass the whole sign-off. The
+revision's top stays open on frozen alone, which sign-off 1.6d refuses on a final layout equal to its
+start: the revision keeps the base top's database, and `make check-eco-top` compares the two DEFs
+instead. Of the own checks, flat timing and all others pass but one: through the top's own view, in
+mode shift, four `scan_in` ports of `u_pipe2` read hold 2.1 to 2.6 ps better than flat timing, over
+the check's 2 ps, with over 100 ps of slack; its cause was not found. The header inputs miss the aim
+of +10 ps setup and +5 ps hold in flat timing, for the cause inside the partition that run r15 names.
+Every open item stands in `signoff/pending` with its
+cause, and `runs/r17_release.rst` has the release run.
 
-The RTL is frozen at commit fb27ef7. The invalid-length revision is a patch in `eco/` that make
+The RTL is frozen at commit 9627f4e. The invalid-length revision is a patch in `eco/` that make
 applies to a copy (`eco/README.rst`).
 
 ## Contents
