@@ -307,7 +307,7 @@ Revisions
 ---------
 
 The invalid-length revision changes only the next-state logic of the verdict state inside the
-partition: 14 gates added and 7 removed, none moved, no flop added, and the outline, pins, SRAM
+partition: 11 gates added and 3 removed, none moved, no flop added, and the outline, pins, SRAM
 placement and clock tree of the base partition unchanged. Its views differ from the base ones only
 in the arcs through that logic. The top's database, netlist and parasitics are the base ones. The
 verdict's state field can then read 3 (invalid-length), and the action table and the counters use

@@ -336,8 +336,9 @@ its ``rst_n`` pin once before using it as a synchronous reset.
      - bound
    * - ``rst_n`` falls
      - Lookups in the lanes are lost and verdicts stop. ``hdr_slot[1]`` falls. The AXI slave ends
-       a transfer in flight with SLVERR and accepts no new one. ``reset_seen`` is set, the roots
-       become invalid and SRAM contents are kept.
+       a transfer in flight as stated below and accepts none from the 4th edge of ``s_axi_aclk``
+       until initialization ends. ``reset_seen`` is set, the roots become invalid and SRAM
+       contents are kept.
      - ``hdr_slot[1]`` and ``vrd_valid`` sampled low from the 8th edge of ``clk``
    * - ``rst_n`` rises
      - Counters and action tables are zeroed. Headers and AXI transfers are accepted once
@@ -420,6 +421,8 @@ After ``s_axi_aresetn`` rises, the release also passes four synchronizer stages.
 is high after the 4th edge of ``s_axi_aclk``, and the slave's readies follow it at once, so the
 first handshake can be sampled at the 5th. The core side leaves the AXI reset at the same edge.
 
+Floorplan
+---------
 
 The die is a rectangle 409.86 um wide and 1,001.97 um tall, 2.44 times as tall as wide. A north
 strip holds the top's own logic, and the four partitions are stacked below it, ``u_pipe0`` in the
