@@ -367,6 +367,37 @@ foreach path [find_timing_paths -path_delay min -from [get_ports $header_ports] 
 set eco_hold_margin $view_inside_derate
 pad_hold $header_paths
 
+# port buffers
+# setup repair moved the first buffer of some scan inputs up to 62 um from their port. the top's timing
+# view then gives such a port the whole wire as pin capacitance, which slows the chip's driver more than
+# the wire itself does and read hold 2.6 ps better than flat timing. every data input whose net reaches
+# further than this gets a buffer next to its port
+set port_net_reach 20
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [get_property [get_ports [$bterm getName]] clocks]]} continue
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads {}
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $port_x) + abs($y - $port_y))}]
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {![llength $loads] || [ord::dbu_to_microns $reach] <= $port_net_reach} continue
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads \
+        -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]] \
+        -buffer_name eco_port_[incr port_buffers] -net_name eco_port_net_$port_buffers
+    puts [format "eco: %s reaches %.1f um, buffered at its port" [$bterm getName] [ord::dbu_to_microns $reach]]
+}
+puts "eco: $port_buffers port buffers"
+
 # wide nets
 # a net whose pins lie within a partition's width on both sides of it can't be buffered on its way, and
 # sign-off reads the slew of such a wire about 13% over the flow's figure, which left one from a scan input
