@@ -218,10 +218,9 @@ reads through the views within 2 ps of flat timing or worse (``make view-against
 Margins
 -------
 
-The figures are sign-off's in release 1.2, run r17: one ``make signoff`` on a clean checkout of
-commit 3542e9e that built both levels and both revisions and signed off the partitions, with the
-revision's partition and both tops signed off again on the same build (commits f84ad23 and d68d141,
-which change no layout), and flat timing's on the same databases. DRC margin is counted in markers
+The figures are sign-off's in release 1.3, run r18: one ``make signoff`` on a clean checkout of
+commit f6102ba that built both levels and both revisions and signed off all four, and flat timing's
+on the same databases. DRC margin is counted in markers
 beyond a stock block's. A figure marked (est.) ends at an SRAM or register file, whose views have
 one typical corner, and is an estimate.
 
@@ -239,47 +238,47 @@ one typical corner, and is an estimate.
      - +10.3 ps
      - 0.20% VDD, 0.21% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r17)
+     - SIGNOFF PASS (r18)
    * - ``sav_pipe``, invalid-length
      - +11.3 ps (est.)
      - +10.3 ps
      - 0.20% VDD, 0.21% VSS (limit 0.5%)
      - 0
-     - SIGNOFF PASS (r17)
+     - SIGNOFF PASS (r18)
    * - ``sav_top``, base
-     - +3.3 ps
-     - +1.7 ps
+     - +3.2 ps
+     - +2.0 ps
      - 2.24% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF PASS (r17)
+     - SIGNOFF PASS (r18)
    * - ``sav_top``, invalid-length
-     - +3.3 ps
-     - +1.7 ps
+     - +3.2 ps
+     - +2.0 ps
      - 2.24% VDD, 2.23% VSS (limit 2.5%)
      - 0
-     - SIGNOFF OPEN, frozen only (r17)
+     - SIGNOFF OPEN, frozen only (r18)
    * - flat, base, mode func
-     - +4.0 ps
-     - +2.3 ps
+     - +4.9 ps
+     - +1.6 ps
      -
      -
-     - FLAT TIMING PASS (r17)
+     - FLAT TIMING PASS (r18)
    * - flat, base, mode shift
      - +688.7 ps
-     - +2.3 ps
+     - +1.6 ps
      -
      -
-     - FLAT TIMING PASS (r17)
+     - FLAT TIMING PASS (r18)
 
 The partition's worst setup ends at a level SRAM's write-data pin and is an estimate. The worst
-paths into SRAMs and register files, from the routed reports of r17 and all estimates, read
+paths into SRAMs and register files, from the routed reports of r18 and all estimates, read
 +11.3 ps setup and +16.8 ps hold in the partition and +18.5 ps setup (a journal SRAM's enable) and
 +84.7 ps hold (a counter register file) at the top. The SRAMs' setup and hold times are derated by
 10% in every mode at both levels, so those checks read 55 ps.
 
-The top's worst setup (+3.3 ps, ``hdr_key[358]`` into pipe 2) and worst hold (+1.7 ps,
+The top's worst setup (+3.2 ps, ``hdr_key[486]`` into pipe 3) and worst hold (+2.0 ps,
 ``hdr_valid[6]`` into pipe 3) are both on header inputs, through the views. Flat timing reads the
-header inputs at +4.0 ps of setup and +2.3 ps of hold, so the header window below is the top's true
+header inputs at +4.9 ps of setup and +1.6 ps of hold, so the header window below is the top's true
 margin. The top keeps 0.26% of its drop share, and its worst clock pin reads 36.7 ps of slew at TT
 against 60 ps.
 
@@ -294,10 +293,11 @@ header input in flat timing (``flow/header_flat.tcl``) to share the window out, 
 budgets counted from the top's register nearest that corner's mean, as sign-off counts them. The
 chip can time every port of ``sav_top`` through the partitions' views: ``make view-against-flat``
 and ``make view-against-flat-shift`` find no port that reads more than 2 ps better through them than
-flat (run r17). Through the top's own view, the ``scan_in`` ports of ``u_pipe2`` read hold in mode
-shift 0.9 to 2.6 ps better than flat, with over 100 ps of slack, and every output 20 to 90 ps more
-pessimistic, since in the chip's wrapper it gets no reconvergence credit against the top's
-reference register.
+flat (run r18). Through the top's own view no input reads more than 0.3 ps better than flat, and
+every output reads 20 to 90 ps more pessimistic, since in the chip's wrapper it gets no reconvergence
+credit against the top's reference register. The view gives each input the wire of its port net as
+pin capacitance, so the top's timing ECO stage puts a buffer next to every data input whose net
+reaches more than 20 um from the port, and no input pin of the view exceeds 2.0 fF.
 
 The SDC files source the sign-off command's constraint helper, which places each port budget at the
 mean clock arrival of the level's registers. A chip flow without it gives the same budgets with

@@ -310,6 +310,16 @@ block's. Areas are the die's.
      - 0
      - 0
      - 410,667
+   * - r18
+     - ``sav_top``
+     - 9627f4e
+     - sign-off, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 410,667
 
 Records
 -------
@@ -345,3 +355,5 @@ Records
   variation, the view-against-flat table in modes func and shift, and the lock item run alone.
 - ``r17_release.rst``: release 1.2, the top's mend for short reset pulses, the SRAM checks derated,
   the partition's timing ECO stage, routed reports and header budgets one corner at a time.
+- ``r18_release.rst``: release 1.3, the top's view against flat timing on the scan inputs of
+  ``u_pipe2`` and the buffers next to the top's input ports.

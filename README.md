@@ -7,50 +7,46 @@ state and a flowspec action, 34 cycles after the header. The block is built on A
 four copies of one hardened pipe (`sav_pipe`) under a top level (`sav_top`) that holds the AXI4-Lite
 port, the update journal and the packet counters.
 
-![sav_pipe routed, release run r17](runs/images/r17_sav_pipe_route.png)
+![sav_pipe routed, release runs r17 and r18](runs/images/r17_sav_pipe_route.png)
 
-The routed partition of release run r17, drawn by `make pipe-route-picture` from its final DEF.
+The routed partition of release runs r17 and r18 (the same DEF), drawn by `make pipe-route-picture`
+from its final DEF.
 
 ## Targets
 
-Release 1.2 is run r17: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit
-3542e9e, which holds the mend of the top's reset handling for short pulses and derates the SRAMs'
-setup and hold checks. It rebuilt both levels and both revisions to GDS, and ran the partitions'
-sign-offs and the project's own checks. The revision's partition was signed off again on the same
-build with commit f84ad23, whose frozen exceptions name the gates of this netlist, and both tops with
-commit d68d141, whose bench keeps sign-off's limit of twelve runs; neither change touches the layout
-(`runs/r17_release.rst`). Figures that end at an SRAM or register file rest on their typical-only
-views and are estimates, marked (est.) below.
+Release 1.3 is run r18: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit
+f6102ba, which buffers the top's long input port nets next to their ports in the top's timing ECO
+stage. It rebuilt both levels and both revisions to GDS, and ran the four sign-offs and the
+project's own checks (`runs/r18_release.rst`). Both partitions also pass with `--release` on that
+build. The partition's layout is the one of r17. Figures that end at an SRAM or register file rest
+on their typical-only views and are estimates, marked (est.) below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +11.3 ps (est., an SRAM write-data pin) / +10.3 ps; `sav_top` +3.3 ps (`hdr_key[358]` into pipe 2) / +1.7 ps (`hdr_valid[6]` into pipe 3), the header window | r17 |
-| the same, invalid-length revision | slack at least 0 | `sav_pipe` +11.3 (est.) / +10.3 ps; `sav_top` +3.3 / +1.7 ps, as the base | r17 |
-| SRAM and register file checks | slack at least 0 | worst in the routed reports: `sav_pipe` +11.3 / +16.8 ps (est.); `sav_top` +18.5 / +84.7 ps (est.) | r17 |
-| flat timing across both levels, modes func and shift | slack at least 0 | func: setup at SS +4.0 ps, hold at FF +2.3 ps; shift: +688.7 / +2.3 ps | r17 |
-| header inputs in flat timing | aim of +10 ps setup and +5 ps hold | not met: +4.0 / +2.3 ps; the cause lies in the partition (r15) | r17, r15 |
-| ports through the views against flat | none more than 2 ps better | met through the partitions' views in both modes; through the top's own view, in mode shift, four `scan_in` ports of `u_pipe2` read hold 2.1 to 2.6 ps better | r17 |
-| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r17 |
-| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r17 |
-| partition utilization | 62% | 61.4% placed | check-floorplan, r17 |
-| channels between partitions | at most 12 um | 10.26 um | check-floorplan, r17 |
-| SLVT share | at most 35% of cells | 14.0% (partition), 28.4% (top), final, fill and tap cells left out | check-slvt, r17 |
-| static IR drop | 0.5% partition, 2.5% top | 0.20% VDD, 0.21% VSS; 2.24% VDD, 2.23% VSS | r17 |
-| clock pin slew at TT | at most 60 ps | 36.7 ps at the top | r17 |
-| DRC beyond a stock block's | none | 0; 0 | r17 |
-| ECO cells added or moved | at most 150 per partition | 11 added, 0 moved | r17 |
-| ECO equivalent to its patched RTL | proved | proved | r17, `make equiv-eco` |
-| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS; `sav_top_eco` SIGNOFF OPEN, frozen only | r17 |
+| core clock 1.41 GHz, setup at SS, hold at FF | slack at least 0 | `sav_pipe` +11.3 ps (est., an SRAM write-data pin) / +10.3 ps; `sav_top` +3.2 ps (`hdr_key[486]` into pipe 3) / +2.0 ps (`hdr_valid[6]` into pipe 3), the header window | r18 |
+| the same, invalid-length revision | slack at least 0 | `sav_pipe` +11.3 (est.) / +10.3 ps; `sav_top` +3.2 / +2.0 ps, as the base | r18 |
+| SRAM and register file checks | slack at least 0 | worst in the routed reports: `sav_pipe` +11.3 / +16.8 ps (est.); `sav_top` +18.5 / +84.7 ps (est.) | r18 |
+| flat timing across both levels, modes func and shift | slack at least 0 | func: setup at SS +4.9 ps, hold at FF +1.6 ps; shift: +688.7 / +1.6 ps | r18 |
+| header inputs in flat timing | aim of +10 ps setup and +5 ps hold | not met: +4.9 / +1.6 ps; the cause lies in the partition (r15) | r18, r15 |
+| ports through the views against flat | none more than 2 ps better | met through the partitions' views and through the top's own view, in both modes | r18 |
+| latency, header to verdict | at most 34 cycles, constant | 34 in every verdict | bench, r18 |
+| throughput | 3.97 lookups per cycle (5.6 G/s) | 4.00 | bench run workload, r18 |
+| partition utilization | 62% | 61.4% placed | check-floorplan, r18 |
+| channels between partitions | at most 12 um | 10.26 um | check-floorplan, r18 |
+| SLVT share | at most 35% of cells | 14.0% (partition), 28.0% (top), final, fill and tap cells left out | check-slvt, r18 |
+| static IR drop | 0.5% partition, 2.5% top | 0.20% VDD, 0.21% VSS; 2.24% VDD, 2.23% VSS | r18 |
+| clock pin slew at TT | at most 60 ps | 36.7 ps at the top | r18 |
+| DRC beyond a stock block's | none | 0; 0 | r18 |
+| ECO cells added or moved | at most 150 per partition | 11 added, 0 moved | r18 |
+| ECO equivalent to its patched RTL | proved | proved | r18, `make equiv-eco` |
+| sign-off | SIGNOFF PASS at both levels, both revisions | `sav_pipe`, `sav_pipe_eco` and `sav_top` PASS; `sav_top_eco` SIGNOFF OPEN, frozen only | r18 |
 
 The design is not signed off. Both partitions and the base top pass the whole sign-off. The
 revision's top stays open on frozen alone, which sign-off 1.6d refuses on a final layout equal to its
 start: the revision keeps the base top's database, and `make check-eco-top` compares the two DEFs
-instead. Of the own checks, flat timing and all others pass but one: through the top's own view, in
-mode shift, four `scan_in` ports of `u_pipe2` read hold 2.1 to 2.6 ps better than flat timing, over
-the check's 2 ps, with over 100 ps of slack; its cause was not found. The header inputs miss the aim
-of +10 ps setup and +5 ps hold in flat timing, for the cause inside the partition that run r15 names.
-Every open item stands in `signoff/pending` with its
-cause, and `runs/r17_release.rst` has the release run.
+instead. Every own check passes. The header inputs miss the aim of +10 ps setup and +5 ps hold in
+flat timing, for the cause inside the partition that run r15 names. Every open item stands in
+`signoff/pending` with its cause, and `runs/r18_release.rst` has the release run.
 
 The RTL is frozen at commit 9627f4e. The invalid-length revision is a patch in `eco/` that make
 applies to a copy (`eco/README.rst`).
